@@ -5,9 +5,14 @@ create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
 # Mode
-# Shift mode holds scan shift and the test enable of every clock gate high.
+# Shift mode holds scan shift and the test enable of every clock gate high. The flow's own repair session leaves the
+# test enable free (::scan_mode_free), since OpenROAD passes no clock edge through a clock gate whose test enable is
+# held at 1 and would then leave every gated register, and the chain heads among them, untimed; sign-off reads the
+# constraints as written.
 set_case_analysis 1 [get_ports scan_en]
-set_case_analysis 1 [get_ports scan_mode]
+if {![info exists ::scan_mode_free] || !$::scan_mode_free} {
+  set_case_analysis 1 [get_ports scan_mode]
+}
 
 # Boundary, derates, port budgets and crossings
 source constraints/field_mapper_common.tcl

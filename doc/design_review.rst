@@ -97,10 +97,10 @@ First review
    * - R11
      - low
      - M6 and M8 both run horizontally, so the M8 and M9 mesh may not reach the lower grid.
-     - M8 straps join the vertical M5 straps through via stacks where they cross.
-     - Power grid build, the supply check in CI and static IR drop. The first full sign-off run
-       passed the grid check, and its DRC found the stacks' M6 landings too tall (M6.W.2), so the
-       stacks are to be limited to two rows of cuts
+     - Vertical M7 straps join the M6 and M8 straps. The first fix, via stacks from the M5 straps
+       to M8, left M6 landings as tall as the M8 straps, which the deck forbids (M6.W.2), and a
+       drop of 4.4% at the arccos SRAMs.
+     - Power grid build, the supply check in CI, static IR drop and DRC in the full sign-off run
 
 Second review
 -------------

@@ -496,9 +496,40 @@ Insertion delay and skew are measured at the register and SRAM clock pins. A clo
 pin is one level above its registers and arrives earlier by the gate's delay, so it is part of the
 tree and not a sink for the skew limit.
 
-The power grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the
-block's supply pins. M8 straps join the vertical M5 straps through via stacks where they cross. M5
-straps cross every SRAM's M4 supply pins. Signals route on M1 to M7.
+The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh whose M9
+straps are the block's supply pins. M6 and M8 both run horizontally, so vertical M7 straps join
+them: a pair of 0.544 um straps every 10.8 um, about a tenth of the M7 tracks. The M8 and M9 straps
+are 1.6 um wide at a pitch of 10.8 um, since those layers carry no signals. M5 straps cross every
+SRAM's M4 supply pins; over each arccos SRAM, which draws its current through eight thin M4 pins a
+net, M5 and M6 straps stand at 1.08 um. Signals route on M1 to M7.
+
+The first grid joined the M8 straps to the M5 straps through via stacks, with no M7 straps. Its
+drop at the arccos SRAMs was 4.4% of VDD and 4.6% of VSS on the second full pass, and the stacks'
+M6 landings, as tall as the M8 straps, broke the deck's 640 nm limit for M6 (M6.W.2). Rebuilt on
+the same routed database, the grids compare as follows (the power of that pass's sign-off run, with
+the SRAMs' typical-only views, so estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - Worst drop, VDD
+     - Worst drop, VSS
+   * - M5 to M8 stacks, M8 and M9 at 21.6 um
+     - 4.35%
+     - 4.62%
+   * - the same stacks with two rows of cuts
+     - 5.65%
+     - 6.04%
+   * - M7 straps in place of the stacks
+     - 3.11%
+     - 3.23%
+   * - M7 straps, M8 and M9 at 10.8 um
+     - 2.63%
+     - 2.67%
+   * - and the arccos SRAM grid
+     - 1.62%
+     - 1.51%
 
 Budgets
 -------

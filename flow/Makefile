@@ -37,7 +37,7 @@ place: $(BUILD_DIR)/4_place.odb
 cts: $(BUILD_DIR)/5_cts.odb
 global_route: $(BUILD_DIR)/6_1_grt.odb
 route: $(BUILD_DIR)/6_route.odb
-eco: $(BUILD_DIR)/6_2_eco.odb
+eco: $(BUILD_DIR)/6_3_eco_shift.odb
 finish: $(BUILD_DIR)/7_final.gds
 views: $(VIEW_FILES)
 
@@ -84,7 +84,7 @@ $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/6_1_grt.odb flow/$(DESIGN)/route.tcl $(SE
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb flow/$(DESIGN)/eco.tcl flow/lib/extract.tcl $(TIMING_SETUP) FORCE
 	$(stamp_recipe)
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/6_2_eco.odb flow/$(DESIGN)/finish.tcl flow/lib/clock_balance.tcl \
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/6_3_eco_shift.odb flow/$(DESIGN)/finish.tcl flow/lib/clock_balance.tcl \
                            $(TIMING_SETUP) FORCE
 	$(stamp_recipe)
 
@@ -135,12 +135,17 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD_RUN) flow/$(DESIGN)/route.tcl > $(BUILD_DIR)/logs/6_route.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_route.log; exit 1; }
 	@grep -E '^Routing' $(BUILD_DIR)/logs/6_route.log
 
-$(BUILD_DIR)/6_2_eco.odb: $(BUILD_DIR)/eco.stamp
+# One round in func, then one in shift, each on the extracted parasitics of the database that it reads
+$(BUILD_DIR)/6_3_eco_shift.odb: $(BUILD_DIR)/eco.stamp
 	@echo "Timing ECO of $(DESIGN)"
 	EXTRACT_DB=$(BUILD_DIR)/6_route.odb EXTRACT_SPEF=$(BUILD_DIR)/6_route.spef $(OPENROAD_RUN) flow/lib/extract.tcl \
 	  > $(BUILD_DIR)/logs/6_2_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_2_extract.log; exit 1; }
-	$(OPENROAD_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/logs/6_2_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_2_eco.log; exit 1; }
+	ECO_MODE=func $(OPENROAD_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/logs/6_2_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_2_eco.log; exit 1; }
 	@grep -E '^ECO' $(BUILD_DIR)/logs/6_2_eco.log
+	EXTRACT_DB=$(BUILD_DIR)/6_2_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/6_2_eco.spef $(OPENROAD_RUN) flow/lib/extract.tcl \
+	  > $(BUILD_DIR)/logs/6_3_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_3_extract.log; exit 1; }
+	ECO_MODE=shift $(OPENROAD_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/logs/6_3_eco_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_3_eco_shift.log; exit 1; }
+	@grep -E '^ECO' $(BUILD_DIR)/logs/6_3_eco_shift.log
 
 # Final database, DEF and GDS
 # KLayout streams the DEF with a technology file written beside it, because the file's LEF paths count from the

@@ -162,8 +162,9 @@ set first_buffer [get_full_name [insert_buffer -buffer_cell $trunk_cell -net clk
   -location [list [expr {$pin_x + 1.0}] [expr {$pin_y + 2.0}]] -buffer_name clk_root -net_name clk_root_net]]
 puts [format "Clock tree: trunk buffer at %.1f %.1f um" {*}$halfway]
 
-# Give the trunk double width and spacing
-create_ndr -name clock_trunk -width {M4:M5 0.048 M6:M7 0.064} -spacing {M4:M5 0.048 M6:M7 0.064}
+# Give the trunk three times the minimum width and twice the minimum spacing
+# The sign-off deck forbids a wire width that is an even multiple of the layer's minimum (M4.W.3 to M7.W.3).
+create_ndr -name clock_trunk -width {M4:M5 0.072 M6:M7 0.096} -spacing {M4:M5 0.048 M6:M7 0.064}
 foreach buffer [concat $first_buffer $middle_buffer $branch_buffers] {
   assign_ndr -ndr clock_trunk -net [[[[$block findInst $buffer] findITerm Y] getNet] getName]
 }

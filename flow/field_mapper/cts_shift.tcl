@@ -10,8 +10,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # Read the constraints once the tree has parasitics
 # The port budgets take their reference register from the tree's mean arrival when the constraints are read, so
 # the parasitics come first and are estimated again after the constraints' loads.
+# The clock gates' test enable stays free in this session (see the mode's constraints), so that OpenROAD passes the
+# clock through them and times the scan inputs of gated registers.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+set ::scan_mode_free 1
 read_sdc constraints/${design}_shift.sdc
 estimate_parasitics -placement
 

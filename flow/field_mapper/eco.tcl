@@ -1,10 +1,25 @@
 # Field mapper timing ECO on the routed database
 
+# One round for each mode, in a session of its own: ECO_MODE=func repairs slew, capacitance, setup and hold on the
+# routed database, and ECO_MODE=shift then repairs hold with the scan shift constraints on the result. In shift
+# mode the clock gates' test enable stays free, so that OpenROAD times the gated registers' scan inputs (see the
+# mode's constraints).
+set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
+if {$eco_mode eq "func"} {
+  set eco_in 6_route
+  set eco_out 6_2_eco
+} elseif {$eco_mode eq "shift"} {
+  set eco_in 6_2_eco
+  set eco_out 6_3_eco_shift
+  set ::scan_mode_free 1
+} else {
+  error "ECO_MODE is func or shift, not $eco_mode"
+}
+
 source flow/lib/open.tcl
-read_db $out_dir/6_route.odb
-read_timing_setup
+read_db $out_dir/$eco_in.odb
+read_timing_setup $eco_mode
 set ::clock_tree_built 1
-read_sdc constraints/${design}_func.sdc
 set block [ord::get_db_block]
 
 # Read the routed database's extracted parasitics at every corner
@@ -13,17 +28,22 @@ set block [ord::get_db_block]
 proc read_parasitics {} {
   global corners out_dir
   foreach corner $corners {
-    read_spef -corner $corner $out_dir/6_route.spef
+    read_spef -corner $corner $out_dir/$::eco_in.spef
   }
 }
 read_parasitics
-read_sdc constraints/${design}_func.sdc
+read_sdc constraints/${design}_$eco_mode.sdc
 read_parasitics
 
+# The slacks that this mode's round repairs: setup and hold in func, hold alone in shift
 proc report_slacks {label} {
+  global eco_mode
   set slacks [list [sta::worst_slack -max -corner SS] [sta::worst_slack -min -corner SS] [sta::worst_slack -min -corner FF]]
-  puts [format "ECO %s: setup at SS %.1f ps (TNS %.1f ps), hold at SS %.1f ps, hold at FF %.1f ps" $label \
-    [lindex $slacks 0] [sta::total_negative_slack -max -corner SS] [lindex $slacks 1] [lindex $slacks 2]]
+  puts [format "ECO %s %s: setup at SS %.1f ps (TNS %.1f ps), hold at SS %.1f ps, hold at FF %.1f ps" $eco_mode \
+    $label [lindex $slacks 0] [sta::total_negative_slack -max -corner SS] [lindex $slacks 1] [lindex $slacks 2]]
+  if {$eco_mode eq "shift"} {
+    return [lrange $slacks 1 2]
+  }
   return $slacks
 }
 set slacks [report_slacks "on the routed database"]
@@ -34,10 +54,11 @@ proc electrical_violations {} {
   return [regexp -all {VIOLATED} [sta::redirect_string_end]]
 }
 set violations [electrical_violations]
-puts "ECO: $violations pins over their slew or capacitance limit"
-if {[tcl::mathfunc::min {*}$slacks] >= 0 && $violations == 0} {
-  puts "ECO: no path fails, so the routed database stands unchanged"
-  write_db $out_dir/6_2_eco.odb
+puts "ECO $eco_mode: $violations pins over their slew or capacitance limit"
+# Slew and capacitance are the func round's to repair, since the shift round changes nothing but hold.
+if {[tcl::mathfunc::min {*}$slacks] >= 0 && ($violations == 0 || $eco_mode eq "shift")} {
+  puts "ECO $eco_mode: no path fails, so the database stands unchanged"
+  write_db $out_dir/$eco_out.odb
   exit
 }
 
@@ -65,9 +86,12 @@ foreach net [$block getNets] {
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 5
+if {$eco_mode eq "func"} {
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin 0 -repair_tns 100
+}
+# Shift runs at a tenth of the functional clock, so its hold repair takes a wider margin at no cost in setup.
+repair_timing -hold -hold_margin [expr {$eco_mode eq "shift" ? 15 : 5}]
 
 # Legalize only the new and resized cells
 # The other cells are locked in place, so the routes between them stay as they are.
@@ -88,7 +112,7 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
-puts "ECO: [llength $changed] cells added, resized or moved"
+puts "ECO $eco_mode: [llength $changed] cells added, resized or moved"
 
 # Route again every net whose pins changed or moved
 set touched {}
@@ -111,20 +135,20 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "ECO: [dict size $touched] nets routed again"
-global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco.rpt
-detailed_route -output_drc $out_dir/reports/eco_drc.rpt -verbose 1
+puts "ECO $eco_mode: [dict size $touched] nets routed again"
+global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco_$eco_mode.rpt
+detailed_route -output_drc $out_dir/reports/eco_${eco_mode}_drc.rpt -verbose 1
 
 # Stop on any violation that the router left
-if {![file exists $out_dir/reports/eco_drc.rpt]} {
+if {![file exists $out_dir/reports/eco_${eco_mode}_drc.rpt]} {
   error "the router wrote no violation report"
 }
-set channel [open $out_dir/reports/eco_drc.rpt]
+set channel [open $out_dir/reports/eco_${eco_mode}_drc.rpt]
 set violations [regexp -all -line {^\s*violation type} [read $channel]]
 close $channel
-puts "ECO: $violations violations left by the router"
+puts "ECO $eco_mode: $violations violations left by the router"
 if {$violations > 0} {
-  write_db $out_dir/6_2_eco_failed.odb
+  write_db $out_dir/${eco_out}_failed.odb
   error "the ECO's detailed routing left $violations violations"
 }
 
@@ -132,13 +156,13 @@ if {$violations > 0} {
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
-write_db $out_dir/6_2_eco.odb
+write_db $out_dir/$eco_out.odb
 
 # Report the slack after the ECO
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out_dir/6_2_eco.spef
+write_spef $out_dir/$eco_out.spef
 foreach corner $corners {
-  read_spef -corner $corner $out_dir/6_2_eco.spef
+  read_spef -corner $corner $out_dir/$eco_out.spef
 }
 report_slacks "after the repair"
-puts "ECO: [electrical_violations] pins over their slew or capacitance limit after the repair"
+puts "ECO $eco_mode: [electrical_violations] pins over their slew or capacitance limit after the repair"

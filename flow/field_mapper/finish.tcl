@@ -2,7 +2,7 @@
 
 source flow/lib/open.tcl
 source flow/lib/clock_balance.tcl
-read_db $out_dir/6_2_eco.odb
+read_db $out_dir/6_3_eco_shift.odb
 read_timing_setup
 set ::clock_tree_built 1
 read_sdc constraints/${design}_func.sdc

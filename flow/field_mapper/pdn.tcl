@@ -9,27 +9,42 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Standard cell grid: M1 and M2 rails, M5 and M6 straps, M8 and M9 mesh with the M9 straps as block pins
+# Standard cell grid: M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh whose M9 straps are the
+# block's supply pins
+# Vias above M4 are spread to the cut spacing of the sign-off deck, wider than pdngen's default arrays.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 5.4
 add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid core -layers {M2 M5}
-
-# Vias above M4 are spread to the cut spacing of the sign-off deck, wider than pdngen's default arrays.
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M5 M6} -cut_pitch 0.078
 
-# M6 and M8 both run horizontally, so the M8 straps reach the grid through via stacks on the M5 straps.
-# pdngen leaves out a stack whose M6 landing would meet an M6 strap, so every M8 strap lies in a gap between M6 pairs.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 3.4
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# M6 and M8 both run horizontally, so vertical M7 straps join them. A pair of 0.544 um straps every 10.8 um takes
+# about a tenth of the M7 tracks. Via stacks from M5 to M8 would need M6 landings as tall as the M8 straps, over the
+# deck's 640 nm limit for M6 (M6.W.2), and with two rows of cuts they leave the drop at 5.7%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 4.7
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+
+# M8 and M9 carry no signals, so their straps are as dense as the drop needs.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 3.4
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 5.4
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# SRAM grid: the core M5 straps cross the macros' M4 supply pins
-define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {1.0 1.0 1.0 1.0} -default
+# Arccos SRAM grid: each macro draws its 1.0 mW through eight M4 pins a net, so M5 and M6 straps at 1.08 um cross
+# them and join the M7 straps above. The halo of 0.5 um keeps the rows beside the 1 um keep-out on the core grid.
+define_pdn_grid -name arccos -voltage_domains CORE -macro -cells {fakeram7_64x28} -halo {0.5 0.5 0.5 0.5} \
+  -grid_over_boundary
+add_pdn_stripe -grid arccos -layer M5 -width 0.12 -spacing 0.42 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid arccos -layers {M4 M5}
+add_pdn_connect -grid arccos -layers {M5 M6} -cut_pitch 0.078
+add_pdn_stripe -grid arccos -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08 -offset 0.2
+add_pdn_connect -grid arccos -layers {M6 M7} -cut_pitch 0.078
+
+# Tap SRAM grid: the core M5 straps cross the macro's M4 supply pins
+define_pdn_grid -name sram -voltage_domains CORE -macro -orient {R0 MY} -halo {0.5 0.5 0.5 0.5} -default
 add_pdn_connect -grid sram -layers {M4 M5}
 
 pdngen

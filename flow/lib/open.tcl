@@ -19,11 +19,12 @@ foreach corner $corners {
   }
 }
 
-# Keep unsuitable cells out of repair, and read the constraints of the main mode and the wire parasitics
-proc read_timing_setup {} {
+# Keep unsuitable cells out of repair, and read the constraints of a mode (the main one by default) and the wire
+# parasitics
+proc read_timing_setup {{mode func}} {
   global design platform_dir dont_use_cells
   set_dont_use $dont_use_cells
-  read_sdc constraints/${design}_func.sdc
+  read_sdc constraints/${design}_$mode.sdc
   source $platform_dir/setRC.tcl
 
   # The platform gives M8 and M9 no resistance, which stops the drop analysis.
