@@ -173,3 +173,47 @@ Findings of the specification work
        outside the default drive range.
      - N is kept between -2 and 1 by folding at 2 and at -3.
      - ``rotation``
+
+Findings of the physical design
+-------------------------------
+
+The changes that the layout called for were worked through the same way. Each row names the run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - P1
+     - medium
+     - In ``shift`` the constraints hold every clock gate's test enable at 1. OpenROAD then passes no
+       clock through the gates, so the flow's hold repair never saw the scan inputs of gated
+       registers, and sign-off found five chain heads 37 ps short.
+     - The flow's own shift sessions leave ``scan_mode`` free, and a shift round of the ECO repairs
+       hold on the routed database.
+     - Shift-mode hold in the third full sign-off run
+   * - P2
+     - medium
+     - The grid's M7 straps and the dense M5 and M6 straps over the arccos SRAMs take tracks that
+       the plan left to signals, where the FIR broadcast runs on M3, M5 and M7 and the SRAM pins
+       are reached on M4 and M5.
+     - None needed while routing closes: the M7 straps take about a tenth of the M7 tracks, and the
+       SRAM grid covers only the macros and their 0.5 um halos.
+     - Global-route overflow and router violations of the third full pass
+   * - P3
+     - low
+     - The clock trunk's rule of twice the minimum width breaks the deck's rule against even
+       multiples of the minimum width (M5.W.3).
+     - Three times the minimum width.
+     - DRC in the third full sign-off run
+   * - P4
+     - low
+     - In every arm product, bits 0 to 5 of the final carry row are always zero, so about 176 P12
+       registers and the cells that feed only them serve no output.
+     - Not yet taken: the frozen RTL keeps them, and trimming them is the next RTL change.
+     - Open

@@ -12,10 +12,9 @@ The block is one flat ASAP7 macro, ``field_mapper``, clocked at 1.125 GHz (889 p
 symbols in every cycle and emits eight samples in every cycle, each as two 8-bit drive codes, which
 is 9 GS/s at two samples per symbol. The chip carries four copies on one configuration ring.
 
-This document gives the function bit-exactly, the pipeline, the memories, the clocks and resets,
-the modes, the floorplan and the budgets. The ports, the ring frame and the register map are in
-the interface description. A reference model in ``model/`` follows this document, and the
-testbench compares the RTL with it.
+The ports, the ring frame and the register map are in the interface description. The reference
+model in ``model/`` follows this specification bit for bit, and the testbench compares the RTL with
+it.
 
 Sizes
 -----
@@ -28,22 +27,23 @@ The design has one size parameter, the tap count ``TAPS`` (T below) in
 
    * - Quantity
      - Value
-     - At T = 32
+     - At T = 24
    * - Lanes (samples a cycle)
      - 8
      - 8
    * - Symbol history kept beside the four new symbols
      - ceil((T - 1) / 2)
-     - 16
+     - 12
    * - Tap sets in the 256-word tap SRAM
      - floor(256 / T)
-     - 8
+     - 10
    * - Tap register bits (c and 3c, I and Q)
      - 52 T
-     - 1,664
+     - 1,248
 
-T is set between 24 and 40 from the first synthesis, to come nearest 50,000 cells. The run record
-of that synthesis gives the choice.
+T is set between 24 and 40 from the first synthesis, to come nearest 50,000 cells. At T = 24 the
+first synthesis gave 81,001 cells, and each further tap adds about 1,100. T is therefore 24, and
+81,001 cells is the planned size.
 
 Function
 --------
@@ -472,9 +472,11 @@ diagonals, since lane k + 2 at tap j + 2 uses the same symbol as lane k at tap j
 
 The north 45% holds eight lane columns, lane 0 at the west. A column holds the lane's CORDIC,
 normalization, arccos SRAM and interpolation, its arm stages and its output registers under its 16
-DAC pins. The arccos SRAMs stand in two staggered rows, even lanes in the lower one, and each pair of
-lanes shares a span of a quarter of the core's width (42.8 um). The even lane's SRAM is mirrored (MY) at the west of the span and the odd
-lane's is unmirrored at the east, so both pin edges face the middle of the span. The turn-count loop
+DAC pins. The lane columns are 21.4 um wide, after a 6.4 um strip for the ring node at the west and
+a 9.1 um channel for the turn count between lanes 3 and 4. The arccos SRAMs stand in two staggered
+rows, even lanes in the lower one, and each pair of lanes shares a span of two columns (42.8 um).
+The even lane's SRAM is mirrored (MY) at the west of the span and the odd lane's is unmirrored at
+the east, so both pin edges face the middle of the span. The turn-count loop
 sits between lanes 3 and 4. The tap SRAM stands at the east edge of the FIR array, unmirrored, with
 its pins facing west toward the loader. The ring node and the configuration registers sit at the
 west edge beside their pins. Macros keep orientation R0 or MY, sit on the placement grid with a
@@ -489,12 +491,15 @@ As built, the root, the trunk buffer, two branch buffers (one for the FIR band, 
 band) and eight tap buffers are ``BUFx24`` SLVT cells placed at the centres of the sinks that they
 serve. Each clock gate is split into copies of at most 24 registers placed among them, and each
 ungated group and each SRAM gets a leaf buffer in the place of a gate, so every register sits at the
-same depth. The tree builder only joins each tap to its gates and leaf buffers. ``ring_clk`` has a
-small tree of its own.
+same depth. The tree builder only joins each tap to its gates and leaf buffers, and a group that
+arrives early then gets a short chain of ``BUFx2`` cells ahead of its gate or leaf buffer, to meet
+the latest group. The clock routes on M4 to M7. The trunk's nets have a rule of three times the
+minimum width and twice the minimum spacing, since the deck forbids a width of twice the minimum.
+``ring_clk`` has a small tree of its own.
 
-Insertion delay and skew are measured at the register and SRAM clock pins. A clock gate's own clock
-pin is one level above its registers and arrives earlier by the gate's delay, so it is part of the
-tree and not a sink for the skew limit.
+Insertion delay and skew are measured at the register and SRAM clock pins, and skew again with the
+clock gates' own clock pins. A gate's clock pin is one level above its registers and arrives earlier
+by the gate's delay, so the second figure is the larger, and both must stay within 80 ps.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh whose M9
 straps are the block's supply pins. M6 and M8 both run horizontally, so vertical M7 straps join

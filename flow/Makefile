@@ -78,7 +78,7 @@ $(BUILD_DIR)/global_route.stamp: $(BUILD_DIR)/5_cts.odb flow/$(DESIGN)/global_ro
                                  $(TIMING_SETUP) FORCE
 	$(stamp_recipe)
 
-$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/6_1_grt.odb flow/$(DESIGN)/route.tcl $(SESSION_SETUP) FORCE
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/6_1_grt.odb flow/$(DESIGN)/route.tcl flow/lib/route_gate.tcl $(SESSION_SETUP) FORCE
 	$(stamp_recipe)
 
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/6_route.odb flow/$(DESIGN)/eco.tcl flow/lib/extract.tcl $(TIMING_SETUP) FORCE

@@ -148,6 +148,27 @@ foreach cell [get_cells -quiet u_taps.g_tap*] {
 note "[llength $tap_registers] tap registers under u_taps.g_tap"
 judge_slack "tap registers" [expr {[llength $tap_registers] ? [worst_path -from $tap_registers] : ""}]
 
+# Report the slack of the units that the design review timed: into the CORDIC stages and from the arccos SRAMs
+# Sign-off judges these paths with every other, so the figures are reported and not judged here.
+proc report_unit {label worst} {
+  if {$worst eq ""} {
+    fail "$label: no constrained path found"
+    return
+  }
+  lassign $worst slack endpoint
+  note [format "INFO %-38s %8.1f ps, at %s" "worst setup slack $label" $slack $endpoint]
+}
+set cordic_registers {}
+foreach cell [get_cells -quiet g_lane*.u_cordic.*] {
+  set master [[ord::get_db] findMaster [get_property $cell ref_name]]
+  if {$master ne "NULL" && [$master isSequential] && ![string match ICG* [$master getName]]} {
+    lappend cordic_registers $cell
+  }
+}
+report_unit "into the CORDIC stages" [expr {[llength $cordic_registers] ? [worst_path -to $cordic_registers] : ""}]
+set sram_outputs [get_pins -quiet g_lane*.u_arccos.u_sram.u_macro/rd_out*]
+report_unit "from the arccos SRAMs" [expr {[llength $sram_outputs] ? [worst_path -through $sram_outputs] : ""}]
+
 # Count logic cells by threshold flavour
 set total 0
 set slvt 0

@@ -25,7 +25,7 @@ proc report_shift_hold {label} {
 
 # Repair hold with the mode's own constraints
 # The functional constraints cut the scan inputs, so their paths to the first flip-flop of each chain are repaired
-# only here. The margin is wider than in the functional mode, since nothing repairs these paths after routing.
+# only here and in the shift round of the ECO. The wide margin leaves room for the routing's delays.
 report_shift_hold "before repair"
 repair_timing -hold -hold_margin 20
 detailed_placement

@@ -1,9 +1,8 @@
 # Field mapper timing ECO on the routed database
 
-# One round for each mode, in a session of its own: ECO_MODE=func repairs slew, capacitance, setup and hold on the
-# routed database, and ECO_MODE=shift then repairs hold with the scan shift constraints on the result. In shift
-# mode the clock gates' test enable stays free, so that OpenROAD times the gated registers' scan inputs (see the
-# mode's constraints).
+# Choose the round's databases
+# The shift round reads the func round's result and repairs hold alone. It leaves the clock gates' test enable
+# free, so that OpenROAD times the scan inputs of gated registers.
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 if {$eco_mode eq "func"} {
   set eco_in 6_route

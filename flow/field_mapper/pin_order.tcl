@@ -1,14 +1,13 @@
 # Field mapper pin order
 
-# Write the order of every pin by edge, west to east on the north and south edges and south to north on the west
-# edge. Run it with tclsh from the repository root.
+# Count the lanes and their bits
 set lanes 8
 set lane_bits 16
 set output_file [expr {$argc > 0 ? [lindex $argv 0] : "flow/field_mapper/pin_order.cfg"}]
 set channel [open $output_file w]
 puts $channel "# Field mapper pin order, written by flow/field_mapper/pin_order.tcl"
 
-# North edge: the DAC bus in the gearbox's lane order, valid and stall at the centre
+# North edge, west to east: the DAC bus in the gearbox's lane order, valid and stall at the centre
 puts $channel "#N"
 for {set lane 0} {$lane < $lanes} {incr lane} {
   if {$lane == $lanes / 2} {
@@ -20,7 +19,7 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 }
 
-# South edge: the clock at the west corner, the symbol link at the centre
+# South edge, west to east: the clock at the west corner, the symbol link at the centre
 puts $channel "#S"
 puts $channel "clk"
 puts $channel "sym_valid"
@@ -29,7 +28,7 @@ for {set bit 0} {$bit < 8} {incr bit} {
 }
 puts $channel "sym_ready"
 
-# West edge: the reset at the south end, then scan and the ring
+# West edge, south to north: the reset at the south end, then scan and the ring
 puts $channel "#W"
 puts $channel "rst_n"
 puts $channel "scan_en"

@@ -1,6 +1,7 @@
 # Field mapper detailed routing
 
 source flow/lib/open.tcl
+source flow/lib/route_gate.tcl
 read_db $out_dir/6_1_grt.odb
 set block [ord::get_db_block]
 if {![grt::have_routes]} {

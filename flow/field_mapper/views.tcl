@@ -1,7 +1,8 @@
 # Field mapper hand-off views
 
-# One session writes one view. VIEW_CORNER names a corner for its Liberty, VIEW_MODE a mode for its constraints, and
-# with neither set the session writes the abstract, the netlist, the parasitics and the pin order.
+# Choose the view
+# VIEW_CORNER asks for the Liberty of one corner and VIEW_MODE for the constraints of one mode. Without either, the
+# session writes the abstract, the netlist, the parasitics and the pin order.
 set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : ""}]
 set view_mode [expr {[info exists ::env(VIEW_MODE)] ? $::env(VIEW_MODE) : ""}]
 

@@ -1,7 +1,8 @@
 # Parasitic extraction in a session of its own
 
-# Extraction rewrites the wires in memory and drops the router's patches, so a session that edits or routes the
-# database reads its parasitics from the file that this one writes.
+# Read the database
+# Extraction rewrites the wires in memory and drops the router's patches, so it runs in a session of its own, and a
+# session that edits or routes the database reads the file that this one writes.
 source flow/lib/open.tcl
 read_db $::env(EXTRACT_DB)
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

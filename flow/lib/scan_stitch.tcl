@@ -1,7 +1,8 @@
 # Scan chain stitching by location
 
-# Every SDFH flop joins a chain of its own clock: eight chains on clk and one on ring_clk. The chain starts and ends
-# at the west edge, where its ports are. SDFH has only QN, so every link inverts, and the shift test allows for that.
+# Count the chains
+# Every SDFH flop joins a chain of its own clock, eight on clk and one on ring_clk, each starting and ending at the
+# west edge beside its ports. SDFH has only QN, so every link inverts, and the shift test allows for that.
 set block [ord::get_db_block]
 set clk_chains 8
 

@@ -1,7 +1,8 @@
 # Scan flip-flop swap
 
-# Swap every DFFHQN flop for the SDFH cell of the same drive and flavour. Both give QN = !D while SE is low, so no
-# inverter is needed. SE goes to the scan enable port, and SI stays open until the chains are stitched.
+# Find the scan enable
+# Each DFFHQN flop becomes the SDFH cell of the same drive and flavour. Both give QN = !D while SE is low, so no
+# inverter is needed, and SI stays open until the chains are stitched.
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set flops {}
