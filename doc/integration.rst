@@ -66,9 +66,14 @@ north. The core is inset by 2.16 um on every side (186.84 by 123.12 um, 23,003.7
    * - southwest corner
      - ``clk``
 
-Pins on the north and south edges and ``clk`` are on M5, and pins on the west edge are on M4. The
-supply pins ``VDD`` and ``VSS`` are the M9 straps of the block's mesh. The block uses M1 to M7 for signals and M8 and M9 for power, so the level above
-routes over the block only on layers above M9, or joins the block's M9 straps with its own grid.
+Pins on the north and south edges and ``clk`` are on M5, and pins on the west edge are on M4.
+
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide, running north to south
+over the whole core height. A VDD strap starts 5.4 um from the west edge and a VSS strap 10.8 um
+from it, and each net repeats every 10.8 um. The block uses M1 to M7 for signals and has power
+straps on M1, M2 and M5 to M9, so the level above routes over the block only on layers above M9, or
+joins the M9 straps with its own grid. The block's own static drop is given for feeds on all its M9
+straps, so the level above must add the drop of its own grid to the bumps.
 
 Clocks
 ------

@@ -144,8 +144,8 @@ first flip-flop of each chain, since the functional constraints cut those paths:
 
 .. code-block:: text
 
-   Scan shift before repair: worst hold slack at SS -19.2 ps, at FF -43.6 ps
-   Scan shift after repair: worst hold slack at SS 49.6 ps, at FF 12.4 ps
+   Scan shift before repair: worst hold slack at SS -25.5 ps, at FF -31.7 ps
+   Scan shift after repair: worst hold slack at SS 49.6 ps, at FF 19.7 ps
 
 The small change of the SRAM leaf moved the tree builder's result, and the balancing of the second
 tree, which measured one step for all groups from its first pass, then overshot: the registers

@@ -21,12 +21,12 @@ eco_first,eco,24,2.0,0.0,5.4,0,0,13005,eco.rst
 final_first,finish,24,7.4,0.0,5.4,0,0,13005,route.rst
 cts_measured_step,clock tree (stopped),24,3.1,0.0,5.2,,,,cts.rst
 cts_sram_leaf_skipped_taps,clock tree (stopped),24,4.4,0.0,-13.3,,,12933,cts.rst
-cts_third,clock tree,24,3.4,0.0,6.7,,,12801,cts.rst
+cts_second_pass,clock tree,24,3.4,0.0,6.7,,,12801,cts.rst
 signoff_first,sign-off (both modes),24,7.4,0.0,-34.0,0,110,,signoff_first.rst
-grt_third,global route,24,-1.4,-2.7,9.8,0,,,route.rst
-route_third,detailed route,24,-2.3,-5.5,6.1,0,0,,route.rst
-eco_third,eco,24,5.8,0.0,6.1,0,0,,eco.rst
-final_third,finish,24,5.8,0.0,6.1,0,0,12962,route.rst
-signoff_timing_third,sign-off timing (both modes),24,5.8,0.0,-37.2,0,0,12962,route.rst
+grt_second_pass,global route,24,-1.4,-2.7,9.8,0,,,route.rst
+route_second_pass,detailed route,24,-2.3,-5.5,6.1,0,0,,route.rst
+eco_second_pass,eco,24,5.8,0.0,6.1,0,0,,eco.rst
+final_second_pass,finish,24,5.8,0.0,6.1,0,0,12962,route.rst
+signoff_timing_second_pass,sign-off timing (both modes),24,5.8,0.0,-37.2,0,0,12962,route.rst
 signoff_second,sign-off (both modes),24,5.8,0.0,-37.2,0,110,,signoff_second.rst
 ci_clean_clone_freeze,global placement,24,,,,,,,ci.rst

@@ -4,7 +4,7 @@ Second full sign-off run
 The second pass rebuilt the block from the placed database with the fixes that the first full run
 called for (see the record of the first run): clock nets named apart from their buffers, shift-mode
 hold repaired in the clock-tree stage, slew and capacitance repaired with a margin at global route
-and in the ECO (the rows ``cts_third`` to ``final_third`` of the run table). ``signoff run signoff/field_mapper.toml --record`` then ran every check on its final
+and in the ECO (the rows ``cts_second_pass`` to ``final_second_pass`` of the run table). ``signoff run signoff/field_mapper.toml --record`` then ran every check on its final
 database and GDS, in both modes, in 14 minutes, and wrote ``runs/signoff.csv``.
 
 Verdict
