@@ -8,11 +8,12 @@ include tb/bench.mk
 include flow/Makefile
 include scripts/checks.mk
 include tests/scan/scan.mk
+include tests/formal/formal.mk
 
 .PHONY: help test signoff
 
 help:
-	@echo "make test       model self-test, case check, unit benches and the top-level bench"
+	@echo "make test       model self-test, case check, proofs, unit benches and the top-level bench"
 	@echo "make place      synthesis, floorplan, power grid and placement of the block"
 	@echo "make cases      regenerate tests/cases from the reference model"
 	@echo "make finish     the block through routing to the final database and GDS"
@@ -20,7 +21,7 @@ help:
 	@echo "make signoff    the block from its sources to GDS, the sign-off run and the project's own checks"
 
 # Tests of the README
-test: test-model check-cases unit bench
+test: test-model check-cases formal unit bench
 
 # Sign-off of the block from its sources
 # Every step runs even when an earlier one fails, and the target fails at the end if any did. Each timing view and

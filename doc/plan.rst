@@ -285,6 +285,11 @@ is high, every pipeline register, the symbol history, Pprev and N hold their val
 therefore drives the enable of every pipeline clock gate, which makes it the most important timing
 path in the block.
 
+The stall reaches about 540 clock-gate copies (each gate is split into copies of at most 24
+registers) and the eight arccos address selects. Its buffer tree is left to the timing repair of
+the placement stage, which meets the stall's budget with margin on every pass so far, so no tree is
+built by script. The README's targets table gives the stall slack of the latest pass.
+
 A fakeram read register can't hold, so each arccos SRAM reads again at a stalled edge. Its read
 enable follows the valid bit of the beat that it serves, and its address comes from a 6-bit copy of
 the segment held in P10, so the SRAM reads the held beat's word once more. The tap loader ignores
@@ -497,9 +502,10 @@ the latest group. The clock routes on M4 to M7. The trunk's nets have a rule of 
 minimum width and twice the minimum spacing, since the deck forbids a width of twice the minimum.
 ``ring_clk`` has a small tree of its own.
 
-Insertion delay and skew are measured at the register and SRAM clock pins, and skew again with the
-clock gates' own clock pins. A gate's clock pin is one level above its registers and arrives earlier
-by the gate's delay, so the second figure is the larger, and both must stay within 80 ps.
+Insertion delay and skew are measured at the register and SRAM clock pins, the tree's sinks. A
+clock gate's own clock pin is a node of the tree one level above its registers, and arrives earlier
+by the gate's delay. Its timing is the clock gating check, which sign-off makes with the other
+paths, so it is reported beside the skew and not held to the skew limit.
 
 The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and M9 mesh whose M9
 straps are the block's supply pins. M6 and M8 both run horizontally, so vertical M7 straps join

@@ -25,8 +25,8 @@ item and the untouched parts pass.
    * - ``make check-clock-bad``
      - a sink detoured through 40 buffers, a logic gate on a leaf net, a sink cut from the tree,
        and the placed database with no tree
-     - sinks, parasitics, insertion, skew and skew with the gates fail at SS, TT and FF, and the
-       tree item fails on the placed database
+     - sinks, parasitics, insertion and skew fail at SS, TT and FF, and the tree item fails on the
+       placed database
    * - ``make scan-shift-bad``
      - a cut link, swapped links, the scan enable and a clock gate's test enable tied low, a missing
        scan output, an added inverter

@@ -157,6 +157,8 @@ proc check_tap_trees {tap_buffers} {
 }
 
 # Write insertion, skew and slack by corner
+# The latency report counts the clock gates' own clock pins and the 5% derates, so its spread is wider than the
+# skew that the clock check judges at the register and SRAM clock pins.
 proc report_clock_figures {file} {
   set channel [open $file w]
   foreach corner {SS FF} {
@@ -167,8 +169,8 @@ proc report_clock_figures {file} {
       close $channel
       error "no clock latency report for clk at $corner"
     }
-    puts $channel [format "%-36s %s" "clk insertion at $corner (ps)" "$least to $greatest"]
-    puts $channel [format "%-36s %s" "clk skew at $corner (ps)" $skew]
+    puts $channel [format "%-36s %s" "clk latency at $corner (ps)" "$least to $greatest"]
+    puts $channel [format "%-36s %s" "clk latency spread at $corner (ps)" $skew]
   }
   puts $channel [format "%-36s %.1f" "WNS at SS (ps)" [sta::worst_slack -max -corner SS]]
   puts $channel [format "%-36s %.1f" "TNS at SS (ps)" [sta::total_negative_slack -max -corner SS]]
