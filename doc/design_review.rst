@@ -75,7 +75,8 @@ First review
      - Three or four micro-rotations a stage miss the 889 ps period by 170 to 730 ps at SS.
      - Two micro-rotations a stage, six CORDIC stages, twelve iterations derived from the finest
        code that the gain register allows.
-     - Synthesis and placed timing of the CORDIC stages at SS, in the run record
+     - Routed setup slack into the CORDIC stages, +19.1 ps at SS in the release run
+       (``make routed-checks``)
    * - R8
      - high
      - The unit table summed wrongly and the 153 by 102 um core came to 57% utilization.
@@ -85,22 +86,24 @@ First review
      - medium
      - SRAM clock-to-output plus the interpolation multiply and add come to about 1,010 ps at SS.
      - The SRAM word is registered at the end of P10 and interpolation takes P11.
-     - Placed timing at SS from the arccos SRAM ``rd_out`` pins
+     - Setup slack from the arccos SRAMs' read data, +283.4 ps at SS routed in the release run
+       (``make routed-checks``, an estimate on the SRAMs' typical-only view)
    * - R10
      - medium
      - A tree of the kit's small buffers reaches about 450 ps of insertion at SS against a cap of
        350 ps.
      - Trunk and top levels built by script from large buffers, with the clock gates as the last
        level.
-     - Clock tree of the first full pass, ``make routed-checks``: insertion 284.5, 223.7 and
-       191.7 ps and skew 40.9, 27.8 and 20.9 ps at SS, TT and FF
+     - Clock tree of the release run, ``make routed-checks``: insertion 277.9, 220.6 and
+       192.0 ps and skew 46.7, 35.2 and 30.6 ps at SS, TT and FF
    * - R11
      - low
      - M6 and M8 both run horizontally, so the M8 and M9 mesh may not reach the lower grid.
      - Vertical M7 straps join the M6 and M8 straps. The first fix, via stacks from the M5 straps
        to M8, left M6 landings as tall as the M8 straps, which the deck forbids (M6.W.2), and a
        drop of 4.4% at the arccos SRAMs.
-     - Power grid build, the supply check in CI, static IR drop and DRC in the full sign-off run
+     - Power grid build, the supply check in CI, and the release sign-off run: drop 1.62% on VDD
+       and 1.51% on VSS, and no M6.W.2 marker
 
 Second review
 -------------
@@ -196,7 +199,7 @@ that covers it.
        registers, and sign-off found five chain heads 37 ps short.
      - The flow's own shift sessions leave ``scan_mode`` free, and a shift round of the ECO repairs
        hold on the routed database.
-     - Shift-mode hold in the third full sign-off run
+     - Shift-mode hold in the third and release sign-off runs, +24.0 ps at SS and +8.2 ps at FF
    * - P2
      - medium
      - The grid's M7 straps and the dense M5 and M6 straps over the arccos SRAMs take tracks that
@@ -204,16 +207,18 @@ that covers it.
        are reached on M4 and M5.
      - None needed while routing closes: the M7 straps take about a tenth of the M7 tracks, and the
        SRAM grid covers only the macros and their 0.5 um halos.
-     - Global-route overflow and router violations of the third full pass
+     - No global-route overflow and no router violation in the third and release passes
    * - P3
      - low
      - The clock trunk's rule of twice the minimum width breaks the deck's rule against even
        multiples of the minimum width (M5.W.3).
      - Three times the minimum width.
-     - DRC in the third full sign-off run
+     - DRC in the third and release sign-off runs, with no M5.W.3 marker
    * - P4
      - low
-     - In every arm product, bits 0 to 5 of the final carry row are always zero, so about 176 P12
+     - In every arm product, bits 0 to 5 of the final carry row are always zero, so some P12
        registers and the cells that feed only them serve no output.
-     - Not yet taken: the frozen RTL keeps them, and trimming them is the next RTL change.
-     - Open
+     - Register carry bits 30 to 6 only. The change passed the bench but its full pass stopped in
+       the shift round of the ECO, so the released RTL keeps the bits.
+     - ``make formal`` proves bits 5 to 0 zero for both arms (``make formal-bad`` fails on bit 6).
+       Open for the RTL

@@ -20,7 +20,7 @@ Views
      - Content
    * - layout
      - ``7_final.gds``
-     - the routed, filled block, with the kit's cells as instances; the SRAM cells are empty
+     - the routed, filled block, with the kit's cells as instances and the SRAM cells empty
    * - abstract
      - ``field_mapper.lef``
      - outline, signal pins on their edges, supply pins on M9, obstructions on M1 to M9
@@ -81,7 +81,7 @@ Clocks
 ``clk`` enters at the southwest corner and reaches every register, clock gate and SRAM through a
 trunk of large buffers, placed by script, and a balanced tree below it. The insertion delay from
 the pin to the registers is given in the table below, so that the level above can balance the
-gearbox flops fed from the same root. The figures come from the second full pass, with extracted
+gearbox flops fed from the same root. The figures come from the release run, with extracted
 parasitics and without on-chip variation.
 
 .. list-table::
@@ -92,17 +92,17 @@ parasitics and without on-chip variation.
      - Earliest register
      - Skew
    * - SS
-     - 271.8 ps
-     - 228.0 ps
-     - 43.8 ps
+     - 277.9 ps
+     - 231.2 ps
+     - 46.7 ps
    * - TT
-     - 214.9 ps
-     - 182.4 ps
-     - 32.5 ps
+     - 220.6 ps
+     - 185.4 ps
+     - 35.2 ps
    * - FF
-     - 184.8 ps
-     - 158.5 ps
-     - 26.3 ps
+     - 192.0 ps
+     - 161.4 ps
+     - 30.6 ps
 
 ``ring_clk`` is asynchronous to ``clk``. Only the ring node and the ring side of the crossing use
 it.

@@ -203,12 +203,12 @@ Status codes
      - a memory access, or a write other than ``CONTROL``, outside standby with the pipeline empty
    * - 0x04
      - reset
-     - the ``clk`` domain was in reset; the access may or may not have been performed
+     - the ``clk`` domain was in reset, and the access may or may not have been performed
 
 When a frame is both rejected and busy (an out-of-range ``TAP_SET`` written in run, for example), it
-returns rejected. A frame with a status other than ok returns its data bytes as it received them. A write returns its
-data bytes unchanged with every status. A read with the ok status returns the register or memory
-word.
+returns rejected. A frame with a status other than ok returns its data bytes as it received them. A
+write returns its data bytes unchanged with every status. A read with the ok status returns the
+register or memory word.
 
 Registers
 ---------
@@ -273,8 +273,9 @@ Addresses are 16 bits and name 32-bit words. Unused bits read as 0 and are ignor
      - arccos SRAMs
      - read, write
      - none
-     - 0x2000 + 64 lane + segment: offset in bits 13 to 0, slope in 27 to 14; a read returns that
-       lane's copy, a write goes to the segment in all eight lanes whatever the lane field
+     - 0x2000 + 64 lane + segment, with the offset in bits 13 to 0 and the slope in 27 to 14. A
+       read returns that lane's copy, and a write goes to the segment in all eight lanes whatever
+       the lane field.
 
 Every other address is unmapped. ``STATUS`` bit 2 is set when the skid buffer and every pipeline
 stage are empty, the output register included.
@@ -287,9 +288,9 @@ tap set named by ``TAP_SET``, clears the symbol history, the previous phase and 
 then raises ``sym_ready``. From the edge at which the load starts, ``sym_ready`` rises T + 4 edges
 later, and ``STATUS`` shows the load in progress. In the one cycle in which the history is cleared,
 ``STATUS`` reads 0. Writing ``run`` = 0 during a load lets the load finish, and the block then
-returns to standby. Writing
-``run`` = 0 stops the link. ``sym_ready`` falls, every beat already accepted is emitted, and ``STATUS``
-bit 2 rises when the last one has left. Writing the value that ``run`` already has changes nothing.
+returns to standby. Writing ``run`` = 0 stops the link. ``sym_ready`` falls, every beat already
+accepted is emitted, and ``STATUS`` bit 2 rises when the last one has left. Writing the value that
+``run`` already has changes nothing.
 
 Requests that meet
 ------------------
@@ -300,28 +301,28 @@ Requests that meet
    * - Case
      - Outcome
    * - ring memory access against the datapath or the loader
-     - served only in standby with the pipeline empty and no load in progress; otherwise busy and
-       nothing changes, and the traffic is not disturbed
+     - served only in standby with the pipeline empty and no load in progress. Otherwise the frame
+       returns busy, nothing changes, and the traffic is not disturbed.
    * - write to ``TAP_SET``, ``GAIN_*`` or ``BIAS_*`` in run, during a load, or with beats still in
        the pipeline
      - busy, nothing changes
    * - read of any register at any time
      - served
    * - write of ``CONTROL`` with traffic
-     - served; the cycle in which ``sym_ready`` falls, relative to the beats offered, is not
-       specified, and every beat that transfers is emitted
+     - served. The cycle in which ``sym_ready`` falls, relative to the beats offered, is not
+       specified, and every beat that transfers is emitted.
    * - write of ``run`` = 1 while the pipeline drains
      - the load starts once the pipeline is empty
    * - a frame arriving while the node holds one
      - its bytes are discarded
    * - ``dac_stall`` in any cycle, with a beat in any stage, the SRAM read stage included
-     - every stage holds; no beat is lost, repeated or changed
+     - every stage holds, and no beat is lost, repeated or changed
    * - ``rst_n`` during a ring access
      - the frame returns with the reset status, or with its normal status if the access was complete
-       and acknowledged first; a read never returns cleared data with the ok status
+       and acknowledged first. A read never returns cleared data with the ok status.
    * - ``ring_rst_n`` during a ring access
      - the frame is lost, and if the node was sending it back, the part already sent leaves the node
-       as a short frame, which no node serves; an access the ``clk`` side has started completes once,
-       and no access is performed without a frame or twice for one frame
+       as a short frame, which no node serves. An access that the ``clk`` side has started
+       completes once, and no access is performed without a frame or twice for one frame.
    * - ``ring_rst_n`` released during a passing frame
      - the rest of that frame is discarded

@@ -386,10 +386,10 @@ while the gearbox holds ``dac_stall`` high.
 
 A reset pin is sampled by the first synchronizer stage, so the domain is in reset from the third
 edge of its clock after the pin falls, or the fourth when the fall is close to an edge, and leaves
-reset three or four edges after the pin rises. The registers that offer or accept a transfer at a port (``sym_ready``, ``dac_valid`` and
-``ring_out_valid``) are low from one cycle before their domain enters reset until one cycle after it
-leaves reset. A port therefore never accepts or offers a transfer while the logic behind it is in
-reset.
+reset three or four edges after the pin rises. The registers that offer or accept a transfer at a
+port (``sym_ready``, ``dac_valid`` and ``ring_out_valid``) are low from one cycle before their
+domain enters reset until one cycle after it leaves reset. A port therefore never accepts or offers
+a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +511,8 @@ The power grid uses M1 and M2 rails, M5 and M6 straps, M7 straps, and an M8 and 
 straps are the block's supply pins. M6 and M8 both run horizontally, so vertical M7 straps join
 them: a pair of 0.544 um straps every 10.8 um, about a tenth of the M7 tracks. The M8 and M9 straps
 are 1.6 um wide at a pitch of 10.8 um, since those layers carry no signals. M5 straps cross every
-SRAM's M4 supply pins; over each arccos SRAM, which draws its current through eight thin M4 pins a
-net, M5 and M6 straps stand at 1.08 um. Signals route on M1 to M7.
+SRAM's M4 supply pins. Over each arccos SRAM, which draws its current through eight thin M4 pins a
+net, the M5 and M6 straps stand at 1.08 um. Signals route on M1 to M7.
 
 The first grid joined the M8 straps to the M5 straps through via stacks, with no M7 straps. Its
 drop at the arccos SRAMs was 4.4% of VDD and 4.6% of VSS on the second full pass, and the stacks'

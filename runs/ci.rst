@@ -62,3 +62,8 @@ time, and CI ran at a lower priority, so the time on an idle machine will be sho
 Coverage joined CI at RTL freeze. A second clean-clone run, with coverage in it and the routed
 flow stages in the repository, passed in 21 min 32 s: bench 54 s, coverage 79 s and mutants 140 s
 beside the flow, then the early sign-off and the floorplan check.
+
+A third clean-clone run, on a new machine with an empty ``HOME``, ran at six threads
+(``CI_THREADS=6``) beside a full ``make signoff`` at eight, and passed in 24 min 14 s: the bench's
+12 runs in 28.5 s, coverage 87 s and mutants 160 s beside the flow, then the early sign-off and the
+floorplan check. Global placement is still most of the time, so CI stays above its 20-minute aim.

@@ -30,3 +30,16 @@ final_second_pass,finish,24,5.8,0.0,6.1,0,0,12962,route.rst
 signoff_timing_second_pass,sign-off timing (both modes),24,5.8,0.0,-37.2,0,0,12962,route.rst
 signoff_second,sign-off (both modes),24,5.8,0.0,-37.2,0,110,,signoff_second.rst
 ci_clean_clone_freeze,global placement,24,,,,,,,ci.rst
+place_third_pass,placement,24,-3.4,-34.8,-6.6,,,,signoff_third.rst
+cts_third_pass,clock tree,24,3.4,0.0,6.7,,,,signoff_third.rst
+grt_third_pass,global route,24,-7.6,-15.2,10.0,0,,,signoff_third.rst
+eco_third_pass,eco,24,0.2,0.0,8.2,0,0,,signoff_third.rst
+signoff_third,sign-off (both modes),24,0.2,0.0,8.2,0,0,12269,signoff_third.rst
+pass4_arm_carry,eco (stopped in the shift round),24,1.7,0.0,-0.3,0,,,arm_carry.rst
+ci_clean_clone_new_machine,global placement,24,,,,,,,ci.rst
+place_release,placement,24,-3.4,-34.8,-6.6,,,,signoff_release.rst
+cts_release,clock tree,24,3.4,0.0,6.7,,,,signoff_release.rst
+grt_release,global route,24,-7.6,-15.2,10.0,0,,,signoff_release.rst
+route_release,detailed route,24,,,,0,0,,signoff_release.rst
+eco_release,eco,24,0.2,0.0,8.2,0,0,,signoff_release.rst
+signoff_release,sign-off (both modes),24,0.2,0.0,8.2,0,0,12269,signoff_release.rst

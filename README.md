@@ -10,47 +10,47 @@ dual-drive Mach-Zehnder modulator with two 8-bit codes a sample: eight samples a
 
 ![Routed layout](doc/layout_routed.png)
 
-The design is **not signed off**. It has been taken twice through every stage to GDS, and the full
-sign-off has run on each pass in both modes. The second run passes 25 checks and misses three:
-shift-mode hold at five chain heads, static IR drop and DRC. The misses are listed in
-`signoff/pending` with their figures and causes, and summarized at the end of this page.
+The block is signed off in both modes. `make signoff` rebuilt a clean checkout of commit a6aeb6b to
+GDS, and its own checks and every sign-off check passed except the record, which still held the
+previous pass's figures. `signoff run --record` on the same database wrote `runs/signoff.csv`, and
+a plain run against that record gave `SIGNOFF PASS` (run `signoff_release` in the run table
+`runs/runs.csv`, and the release sign-off record). The open items at the end of this page do not
+stop sign-off.
 
 ## RTL freeze
 
-The RTL is frozen from this release on, with the outline at 53% starting utilization: the die is
-191.16 um wide and 127.44 um high (24,361.4 um2), and the core 186.84 by 123.12 um (23,003.7 um2).
-From now on an RTL change needs a reason from a report, a review or a failing test.
+The RTL is frozen, with the outline at 53% starting utilization: the die is 191.16 um wide and
+127.44 um high (24,361.4 um2), and the core 186.84 by 123.12 um (23,003.7 um2). An RTL change needs
+a reason from a report, a review or a failing test.
 
 ## Targets and results
 
-The figures come from the second full pass and its sign-off run (`runs/signoff_second.rst`), and
-from `make routed-checks` and `make scan-shift` on the same database. Figures that pass through the
-SRAMs rest on their typical-only timing views and are estimates. The flow stages that re-read the
-constraints after the parasitics (global route, ECO, finishing, and the shift-mode hold repair) were
-changed after that database was built, and are committed here without a full run on them.
+Every figure comes from the release run on commit a6aeb6b: the sign-off run, and `make
+routed-checks`, `make scan-shift` and `make scan-xstate` on the same final database. Figures that
+pass through the SRAMs rest on their typical-only timing views and are estimates.
 
-| Target | Specification | Result | Run |
-|---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | setup +5.8 ps in `func` (estimate) | runs/signoff_second.rst |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +25.2 ps SS, +13.2 ps TT, +6.1 ps FF; `shift` -37.2 ps at 5 chain heads (open) | runs/signoff_second.rst |
-| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +16.3 ps | `make routed-checks` |
-| Worst setup slack from the tap registers, routed, SS | >= 0 | +24.5 ps | `make routed-checks` |
-| Clock insertion delay, every corner | at most 350 ps | 271.8 ps SS, 214.9 ps TT, 184.8 ps FF | `make routed-checks` |
-| Clock skew, every corner | at most 80 ps | 43.8 ps SS, 32.5 ps TT, 26.3 ps FF | `make routed-checks` |
-| SLVT share | at most 32% of cells | 20.6% (17,948 of 86,977) | `make routed-checks` |
-| Outline | 3:2, long side north, 53% starting utilization | 191.16 x 127.44 um die, 52.7% at the floorplan, 56.3% routed | `make routed-checks` |
-| Pin sides and order | DAC bus and stall north, symbols south, ring and scan west, clock southwest | as specified, in the order of `flow/field_mapper/pin_order.cfg` | `make routed-checks` |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, the grid's mesh on M8 and M9; 0 router violations | runs/signoff_second.rst |
-| Static IR drop | at most 3% per rail | 4.35% VDD, 4.62% VSS at the arccos SRAMs (open, estimate) | runs/signoff_second.rst |
-| DRC | no class of error beyond a stock block's | 110 markers of 3 rules (open) | runs/signoff_first.rst |
-| LVS | every pin on its net | pass | runs/signoff_second.rst |
-| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 950, 944 and 88 flops, every chain shifts | `make scan-shift` |
-| Samples a cycle, no stall | 8 | 8.000 (bench workload run) | runs/signoff_second.rst |
-| Random-stall run against the model | no sample lost or repeated | passes, on the RTL and on both netlists | runs/signoff_second.rst |
-| Size | about 50,000 cells | 80,992 cells at T = 24 (planned size corrected) | runs/first_synthesis.rst |
-| Power at TT on the workload | | 47.2 mW, of which 37.9 mW in the SRAMs (estimate) | runs/signoff_second.rst |
-| Coverage | 90% of lines and branches | 100% and 100% | runs/signoff_second.rst |
-| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 | runs/signoff_second.rst |
+| Target | Specification | Result |
+|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | setup +0.2 ps in `func` (estimate) |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +24.0, +13.2 and +8.2 ps at SS, TT and FF; `shift` +24.0, +13.2 and +8.2 ps (setup +645 ps) |
+| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +13.6 ps |
+| Worst setup slack from the tap registers, routed, SS | >= 0 | +23.0 ps |
+| Clock insertion delay, every corner | at most 350 ps | 277.9, 220.6 and 192.0 ps at SS, TT and FF |
+| Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 46.7, 35.2 and 30.6 ps at SS, TT and FF |
+| SLVT share | at most 32% of cells | 19.4% (18,022 of 93,049 cells) |
+| Outline | 3:2, long side north, 53% starting utilization | 191.16 x 127.44 um die, 52.7% at the floorplan, 58.3% routed |
+| Pin sides and order | DAC bus and stall north, symbols south, ring and scan west, clock southwest | as specified, in the order of `flow/field_mapper/pin_order.cfg` |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, the grid's mesh on M8 and M9, no router violation |
+| Static IR drop | at most 3% per rail | 1.62% (11.3 mV) on VDD, 1.51% (10.5 mV) on VSS (estimate) |
+| DRC | no class of error beyond a stock block's | no marker outside the 19 rules that stock blocks break too (52 of the 260 windows) |
+| LVS | every pin on its net | pass |
+| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 950, 944 and 88 flops, every chain shifts |
+| Samples a cycle, no stall | 8 | 8.000 (bench workload run) |
+| Random-stall run against the model | no sample lost or repeated | passes on the RTL and on both netlists |
+| Size | about 50,000 cells | 80,992 cells at T = 24, the planned size (first synthesis record) |
+| Power at TT on the workload | | 47.35 mW, of which 37.9 mW in the nine SRAMs (estimate) |
+| Coverage | 90% of lines and branches | 100% of 419 lines and 100% of 197 branches |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 |
 
 ## Using the repository
 
@@ -62,8 +62,9 @@ The test command is
 
     make test
 
-which runs the reference model's self-test, regenerates and compares the test cases, runs the unit
-benches and runs every top-level bench run. `.ci/run` is what continuous integration runs.
+which runs the reference model's self-test, regenerates and compares the test cases, proves the
+arm products' constant carry bits (`make formal`), runs the unit benches and runs every top-level
+bench run. `.ci/run` is what continuous integration runs.
 
 | Command | What it does |
 |---|---|
@@ -76,17 +77,18 @@ benches and runs every top-level bench run. `.ci/run` is what continuous integra
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/field_mapper.toml` |
 
 Each check of the project's own has a `-bad` target that shows it failing on a planted fault. Every
-OpenROAD stage runs at eight threads (`flow/field_mapper/config.mk`), so runs repeat exactly: a
-clean clone rebuilt synthesis, floorplan, power grid and placement bit for bit.
+OpenROAD stage runs at eight threads (`flow/field_mapper/config.mk`), so runs repeat exactly. The
+release run, on a new machine, gave every stage figure of the previous pass to the tenth of a
+picosecond and the same routed picture.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog, one module per file; `field_mapper_pkg.sv` holds the tap count |
+| `rtl/` | SystemVerilog, one module per file, with the tap count in `field_mapper_pkg.sv` |
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | the bit-exact reference model and the case generator |
-| `tb/`, `tests/` | the top-level testbench, unit benches, generated cases, the scan and four-state simulations |
+| `tb/`, `tests/` | the top-level testbench, unit benches, generated cases, the proofs, the scan and four-state simulations |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | the Tcl flow library and the block's stage scripts, driven by make |
 | `scripts/` | the project's own checks of the floorplan, paths, clock tree and scan targets |
@@ -96,21 +98,25 @@ clean clone rebuilt synthesis, floorplan, power grid and placement bit for bit.
 
 ## Open items
 
-- Hold in `shift` misses by 37 ps at five of the nine chain heads, at every corner. The flow's own
-  timing session in `shift` finds no path from `scan_in` to those flops, so its hold repair never
-  sees them, while sign-off times them. The cause is not found yet.
-- Static IR drop is 4.35% on VDD and 4.62% on VSS, at the arccos SRAMs, against 3%. Sign-off adds
-  the specification's 1.0 mW a macro to the 3.16 mW of the SRAM's own view, so each arccos SRAM
-  counts about four times the specification's figure, and the limit as locked does not state what
-  the specification asks. The standard cells alone reach 3.0%, so the grid is to be strengthened
-  anyway (a denser M8 and M9 mesh and more M5 to M8 stacks).
-- DRC: the via stacks from the M5 straps to the M8 mesh leave M6 landings 1.536 um tall (M6.W.2)
-  and break a V7 enclosure rule, and the clock trunk's double-width rule breaks M5.W.3. The fixes
-  (two rows of cuts in the stacks, three times the minimum width in the trunk's rule) rebuild from
-  the power grid and are the next pass.
-- Mutants of seed 2 catch 27 of 30. The three survivors (two in the low columns of the arm product
-  tree, one in the history clock gate's reset term) cannot change an output, as a probe over every
-  input of those columns showed.
-- In every arm product, bits 0 to 5 of the final carry row are always zero, so about 176 P12
-  registers and the cells that feed only them serve no output. Trimming them is an RTL change after
-  freeze, with this finding as its reason.
+- Setup at SS in `func` is met by +0.2 ps, so the block has almost no setup margin at sign-off. The
+  worst paths are from an arccos valid bit, which synthesis shares among lanes, through the
+  held-segment select to an arccos SRAM's address pin, so the figure rests on the SRAM's typical-only
+  view.
+- In every arm product, bits 0 to 5 of the final carry row are always zero (proved by `make
+  formal`), so some P12 registers and the cells that feed only them serve no output. The RTL
+  change that drops them (128 flip-flops and 707 cells at the first synthesis) passed the bench,
+  but its full pass stopped in the shift round of the ECO, where detailed routing broke the
+  connectivity of a clock trunk net that the round had not touched (arm carry record). The
+  released RTL keeps the registers.
+- Mutants of seed 2 leave three survivors, two in the low columns of the arm product tree and one
+  in the reset term of the history clock gate. None of them can change an output, as a probe
+  over every input of those columns showed.
+- The clock skew is judged at the register and SRAM clock pins. Counted with the clock gates' own
+  clock pins, which are nodes of the tree one level above their registers, the spread is 80.4, 60.4 and 50.7 ps
+  at SS, TT and FF. The gates' timing is the clock gating check, which sign-off passes.
+- Sign-off adds the specification's macro power (1.0 mW for each `fakeram7_64x28`, 1.5 mW for the
+  `fakeram7_256x32`) to the 3.16 mW of each SRAM's own view, so each arccos SRAM counts about
+  4.2 mW in the drop and power figures, where the specification takes 1.0 mW. The drop limit is
+  met with that load.
+- `.ci/run` took 24 min 14 s on its last clean-clone run, above its 20-minute aim. Global
+  placement of the full block is most of it.
