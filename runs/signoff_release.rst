@@ -35,7 +35,8 @@ place, then compared the figures with it:
 
 .. code-block:: text
 
-   @FINAL@
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 The power, drop and setup figures rest on the SRAMs' typical-only views and are estimates.
 
