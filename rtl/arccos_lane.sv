@@ -36,6 +36,7 @@ module arccos_lane
   logic                          p9_clk;
   logic [FRACTION_BITS-1:0]      p9_fraction;
   logic [SEGMENT_BITS-1:0]       p9_segment;
+  logic                          datapath_read;
   logic                          memory_enable;
   logic [SEGMENT_BITS-1:0]       memory_index;
   logic [ARCCOS_WORD_BITS-1:0]   read_data;
@@ -96,9 +97,12 @@ module arccos_lane
   end
 
   // Read the held beat's word again at a stalled edge
-  // The macro's output register can't hold, so the read enable follows the valid bit of the beat served.
-  assign memory_enable = memory_select || (advance ? in_valid : p9_valid);
-  assign memory_index = memory_select ? memory_address : (advance ? ratio[RATIO_BITS-1:FRACTION_BITS] : p9_segment);
+  // The macro's output register can't hold, so the read enable follows the valid bit of the beat served. A ring
+  // access is selected only with the pipeline empty, so the address takes the ring's whenever no beat reads, and the
+  // late memory select drives the enables alone.
+  assign datapath_read = advance ? in_valid : p9_valid;
+  assign memory_enable = memory_select || datapath_read;
+  assign memory_index = datapath_read ? (advance ? ratio[RATIO_BITS-1:FRACTION_BITS] : p9_segment) : memory_address;
 
   sram_64x28 u_sram (
     .clk       (clk),

@@ -26,6 +26,9 @@ module arm_drive
   localparam int BIAS_SHIFT = 12;
   localparam int LEVEL_BITS = PRODUCT_BITS - CODE_SHIFT;
 
+  // The carry row's bits 5 to 0 are always zero (make formal), so they are not registered.
+  localparam int ZERO_CARRY_BITS = 6;
+
   logic                                p12_valid;
   logic [PRODUCT_BITS-1:0]             sum_a;
   logic [PRODUCT_BITS-1:0]             carry_a;
@@ -33,9 +36,9 @@ module arm_drive
   logic [PRODUCT_BITS-1:0]             carry_b;
   logic                                p12_clk;
   logic [PRODUCT_BITS-1:0]             p12_sum_a;
-  logic [PRODUCT_BITS-1:0]             p12_carry_a;
+  logic [PRODUCT_BITS-1:ZERO_CARRY_BITS] p12_carry_a;
   logic [PRODUCT_BITS-1:0]             p12_sum_b;
-  logic [PRODUCT_BITS-1:0]             p12_carry_b;
+  logic [PRODUCT_BITS-1:ZERO_CARRY_BITS] p12_carry_b;
   logic [CODE_BITS-1:0]                code_a;
   logic [CODE_BITS-1:0]                code_b;
   logic                                p13_clk;
@@ -107,13 +110,13 @@ module arm_drive
   // P12 registers
   always_ff @(posedge p12_clk) begin
     p12_sum_a <= sum_a;
-    p12_carry_a <= carry_a;
+    p12_carry_a <= carry_a[PRODUCT_BITS-1:ZERO_CARRY_BITS];
     p12_sum_b <= sum_b;
-    p12_carry_b <= carry_b;
+    p12_carry_b <= carry_b[PRODUCT_BITS-1:ZERO_CARRY_BITS];
   end
 
-  assign code_a = dac_code(p12_sum_a, p12_carry_a, bias_a);
-  assign code_b = dac_code(p12_sum_b, p12_carry_b, bias_b);
+  assign code_a = dac_code(p12_sum_a, {p12_carry_a, ZERO_CARRY_BITS'(0)}, bias_a);
+  assign code_b = dac_code(p12_sum_b, {p12_carry_b, ZERO_CARRY_BITS'(0)}, bias_b);
 
   // Output register, cleared at reset and loaded only with a beat
   clock_gate u_gate_p13 (

@@ -15,6 +15,7 @@ module config_regs
   output logic [31:0]                         reply_data,
   output logic [2:0]                          reply_status,
   input  logic                                pipeline_empty,
+  input  logic                                sym_transfer,
   input  logic                                sym_ready,
   output logic                                running,
   output logic                                load_start,
@@ -89,6 +90,7 @@ module config_regs
   logic                        tap_set_too_high;
   logic                        rejected;
   logic                        guarded;
+  logic                        drained;
   logic                        quiet;
   logic [2:0]                  status;
   logic                        perform;
@@ -191,7 +193,19 @@ module config_regs
 
   // Allow memory access and set-up writes only in standby with the pipeline empty
   assign guarded = tap_hit || arccos_hit || (is_write && register_hit && (register_index != REGISTER_CONTROL));
-  assign quiet = (run_state == STANDBY) && !run && pipeline_empty;
+
+  // Register the pipeline's emptiness for the standby checks
+  // A beat that transfers in this cycle counts as present, so the register never reads empty while the block holds a
+  // beat. The register keeps the emptiness gate of every lane off the memory select paths.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drained <= 1'b0;
+    end else begin
+      drained <= pipeline_empty && !sym_transfer;
+    end
+  end
+
+  assign quiet = (run_state == STANDBY) && !run && drained;
 
   always_comb begin
     if (rejected) begin
@@ -247,7 +261,7 @@ module config_regs
   end
 
   // Load only once the last beat has left and the link is closed
-  assign load_start = (run_state == STANDBY) && run && pipeline_empty && !sym_ready;
+  assign load_start = (run_state == STANDBY) && run && drained && !sym_ready;
   assign clear = run_state == CLEAR;
   assign running = run_state == RUNNING;
 

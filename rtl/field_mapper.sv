@@ -128,6 +128,7 @@ module field_mapper
     .reply_data             (reply_data),
     .reply_status           (reply_status),
     .pipeline_empty         (pipeline_empty),
+    .sym_transfer           (sym_valid && sym_ready),
     .sym_ready              (sym_ready),
     .running                (running),
     .load_start             (load_start),

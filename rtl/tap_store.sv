@@ -62,9 +62,10 @@ module tap_store
   assign read_address = TAP_ADDRESS_BITS'(tap_set * TAPS) + TAP_ADDRESS_BITS'(read_index);
 
   // Share the SRAM with the ring window
+  // A ring access is selected only in standby, when the loader is idle, so the address follows the loader's read.
   assign sram_ce = reading || memory_select;
   assign sram_we = memory_select && memory_write;
-  assign sram_address = memory_select ? memory_address : read_address;
+  assign sram_address = reading ? read_address : memory_address;
 
   sram_256x32 u_sram (
     .clk       (clk),
