@@ -6,6 +6,8 @@ if {![info exists ::env(DESIGN)]} {
 set flow_dir [expr {[info exists ::env(CHECK_FLOW_DIR)] ? $::env(CHECK_FLOW_DIR) : "flow"}]
 source $flow_dir/lib/platform.tcl
 source $flow_dir/$::env(DESIGN)/setup.tcl
+set setting_width $die_width
+set setting_height $die_height
 source scripts/scan_chains.tcl
 
 set db_file [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "build/$design/4_place.odb"}]
@@ -18,6 +20,8 @@ set report_file $report_dir/check_floorplan.txt
 set target_utilization 53.0
 set utilization_tolerance 1.0
 set target_aspect 1.5
+set frozen_width 191.16
+set frozen_height 127.44
 set keepout_um 1.0
 set min_row_um 14.0
 set fir_share 0.55
@@ -105,10 +109,11 @@ set status [expr {$die_width > $die_height && $aspect_error <= [um $site_dbu] ? 
 result die $status [format "%.3f x %.3f um, width off 3:2 by %.3f um (limit one site, %.3f um)" \
   $die_width $die_height $aspect_error [um $site_dbu]]
 
-# Check the floorplan settings
-set status [expr {abs($core_utilization * 100 - $target_utilization) < 1e-6 && abs($aspect_ratio - $target_aspect) < 1e-6 \
-  ? "PASS" : "FAIL"}]
-result settings $status "core_utilization $core_utilization, aspect_ratio $aspect_ratio in $flow_dir/$design/setup.tcl"
+# Check the flow settings and the database against the outline fixed at RTL freeze
+set status [expr {abs($setting_width - $frozen_width) < 1e-6 && abs($setting_height - $frozen_height) < 1e-6 && \
+  abs($die_width - $frozen_width) < 1e-6 && abs($die_height - $frozen_height) < 1e-6 ? "PASS" : "FAIL"}]
+result settings $status [format "die %.2f x %.2f um in %s, %.3f x %.3f um in the database, frozen at %.2f x %.2f um" \
+  $setting_width $setting_height $flow_dir/$design/setup.tcl $die_width $die_height $frozen_width $frozen_height]
 
 # Measure the starting utilization in the floorplan database
 puts "check_floorplan: reading $floorplan_file"

@@ -178,7 +178,7 @@ if {[llength [dict get $chains 0]] == 0} {
   fault "scan inputs of [plain_name $clk_flop] (chain $other) and [plain_name $ring_flop] (chain 8) swapped"
 }
 
-# Copy the flow settings with a signal layer above M7 and a lower utilization
+# Copy the flow settings with a signal layer above M7 and a wider die
 foreach folder [list lib $design] {
   file mkdir $fault_dir/flow/$folder
   foreach file [glob flow/$folder/*] {
@@ -187,7 +187,7 @@ foreach folder [list lib $design] {
 }
 foreach {file pattern replacement} [list \
     $fault_dir/flow/$design/place.tcl {(set_routing_layers\s+-signal\s+M\d+-)M\d+} {\1M8} \
-    $fault_dir/flow/$design/setup.tcl {set core_utilization 0\.53} {set core_utilization 0.50}] {
+    $fault_dir/flow/$design/setup.tcl {set die_width 191\.16} {set die_width 196.56}] {
   set channel [open $file]
   set text [read $channel]
   close $channel
@@ -198,7 +198,7 @@ foreach {file pattern replacement} [list \
   puts -nonewline $channel $text
   close $channel
 }
-fault "settings copied to $fault_dir/flow with signals up to M8 and 50% utilization"
+fault "settings copied to $fault_dir/flow with signals up to M8 and a die 5.4 um wider"
 
 write_db $fault_dir/4_place.odb
 fault "wrote $fault_dir/4_place.odb"

@@ -102,3 +102,9 @@ macro_mw.fakeram7_256x32 = 1.5
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 8.0
+
+# Outline fixed at RTL freeze: 191.16 x 127.44 um, 3:2 with the long side north, 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 24361.0
+max = 24362.0

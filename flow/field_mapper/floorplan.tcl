@@ -21,14 +21,10 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size a 3:2 die whose core holds the cells and macros at the target utilization
-# The height is a multiple of 1.08 um (four rows, twenty sites), so both sides stay on the placement grid.
-set core_needed [expr {($cell_area + $macro_area) / $core_utilization}]
+# Draw the frozen outline
+set width $die_width
+set height $die_height
 set margin $core_margin
-set sides [expr {2 * $margin * ($aspect_ratio + 1)}]
-set height [expr {($sides + sqrt($sides ** 2 - 4 * $aspect_ratio * (4 * $margin ** 2 - $core_needed))) / (2 * $aspect_ratio)}]
-set height [expr {ceil($height / 1.08) * 1.08}]
-set width [expr {$aspect_ratio * $height}]
 initialize_floorplan -site $site_name -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -40,7 +36,7 @@ set core_x1 [ord::dbu_to_microns [$core xMax]]
 set core_y1 [ord::dbu_to_microns [$core yMax]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+puts [format "Floorplan: die %.2f x %.2f um, core %.2f x %.2f um, cells %.1f um2, macros %.1f um2, starting utilization %.2f%%" \
   $width $height $core_width $core_height $cell_area $macro_area \
   [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 

@@ -37,9 +37,11 @@ foreach macro $macro_names {
 set clock_period 889
 set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 
-# Floorplan targets
-set core_utilization 0.53
-set aspect_ratio 1.5
+# Outline fixed at RTL freeze
+# The die is 3:2 with the long side north, sized at freeze for 53% starting utilization. Its height is 472 rows
+# and its width 3,540 sites, so both sides stay on the placement grid.
+set die_width 191.16
+set die_height 127.44
 set core_margin 2.16
 
 # Share of the core height that the FIR array takes in the south
