@@ -200,7 +200,7 @@ Status codes
      - unknown command, unmapped address, a write to a read-only register, or a tap set out of range
    * - 0x03
      - busy
-     - a memory access, or a write other than ``CONTROL``, outside standby with the pipeline empty
+     - a memory access, or a write other than ``CONTROL``, outside standby with the pipeline drained
    * - 0x04
      - reset
      - the ``clk`` domain was in reset, and the access may or may not have been performed
@@ -283,14 +283,18 @@ stage are empty, the output register included.
 Run and standby
 ~~~~~~~~~~~~~~~
 
-Writing ``run`` = 1 in standby starts a run. The block waits until the pipeline is empty, loads the
+Writing ``run`` = 1 in standby starts a run. The block waits until the pipeline is drained, loads the
 tap set named by ``TAP_SET``, clears the symbol history, the previous phase and the turn count, and
 then raises ``sym_ready``. From the edge at which the load starts, ``sym_ready`` rises T + 4 edges
 later, and ``STATUS`` shows the load in progress. In the one cycle in which the history is cleared,
-``STATUS`` reads 0. Writing ``run`` = 0 during a load lets the load finish, and the block then
+``STATUS`` reads 0x4. Writing ``run`` = 0 during a load lets the load finish, and the block then
 returns to standby. Writing ``run`` = 0 stops the link. ``sym_ready`` falls, every beat already
 accepted is emitted, and ``STATUS`` bit 2 rises when the last one has left. Writing the value that
 ``run`` already has changes nothing.
+
+The pipeline is drained in a cycle when it was empty in the cycle before and no beat transferred in
+that cycle. The standby checks below and the start of a load wait for a drained pipeline, so they
+come one cycle after ``STATUS`` bit 2 rises.
 
 Requests that meet
 ------------------
@@ -301,7 +305,7 @@ Requests that meet
    * - Case
      - Outcome
    * - ring memory access against the datapath or the loader
-     - served only in standby with the pipeline empty and no load in progress. Otherwise the frame
+     - served only in standby with the pipeline drained and no load in progress. Otherwise the frame
        returns busy, nothing changes, and the traffic is not disturbed.
    * - write to ``TAP_SET``, ``GAIN_*`` or ``BIAS_*`` in run, during a load, or with beats still in
        the pipeline
@@ -312,7 +316,7 @@ Requests that meet
      - served. The cycle in which ``sym_ready`` falls, relative to the beats offered, is not
        specified, and every beat that transfers is emitted.
    * - write of ``run`` = 1 while the pipeline drains
-     - the load starts once the pipeline is empty
+     - the load starts once the pipeline is drained
    * - a frame arriving while the node holds one
      - its bytes are discarded
    * - ``dac_stall`` in any cycle, with a beat in any stage, the SRAM read stage included

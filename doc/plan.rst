@@ -344,8 +344,15 @@ stall does not touch the loader.
 
 Ring access. Writes from the ring to an arccos segment go to all eight copies, and a read names the
 lane. The datapath reads every arccos SRAM in every cycle, and the loader uses the tap SRAM when a
-run starts, so the ring reaches either memory only in standby with the pipeline empty. Any other
+run starts, so the ring reaches either memory only in standby with the pipeline drained. Any other
 memory access returns the busy status and changes nothing.
+
+The standby checks read a register of the pipeline's emptiness, which also counts a beat that
+transferred in the cycle before as present. The valid bits of every lane therefore end at that
+register and at the ``STATUS`` read multiplexer, and the memory select starts at the configuration
+registers. Since a ring access never meets a datapath or loader
+read, each SRAM's address takes the ring's address whenever the datapath or the loader does not
+read, and the memory select drives only the enables.
 
 Clocks
 ------

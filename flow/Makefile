@@ -26,7 +26,7 @@ TIMING_SETUP = $(SESSION_SETUP) $(wildcard constraints/$(DESIGN)_*)
 RTL_SOURCES = $(if $(strip $(RTL_FILES)),$(RTL_FILES),design.json $(wildcard rtl/*.sv))
 
 .PHONY: synth floorplan pdn global_place place cts global_route route eco finish views ci-place pin_order image \
-        image_routed clean_flow FORCE
+        image_routed clean_flow read-back FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD_DIR)/1_synth.v
@@ -135,13 +135,23 @@ $(BUILD_DIR)/6_route.odb: $(BUILD_DIR)/route.stamp
 	$(OPENROAD_RUN) flow/$(DESIGN)/route.tcl > $(BUILD_DIR)/logs/6_route.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_route.log; exit 1; }
 	@grep -E '^Routing' $(BUILD_DIR)/logs/6_route.log
 
-# One round in func, then one in shift, each on the extracted parasitics of the database that it reads
+# The func round in up to three passes, each on the extracted parasitics of the database that it reads, then one
+# round in shift
+ECO_FUNC_PASSES ?= 3
+
 $(BUILD_DIR)/6_3_eco_shift.odb: $(BUILD_DIR)/eco.stamp
 	@echo "Timing ECO of $(DESIGN)"
-	EXTRACT_DB=$(BUILD_DIR)/6_route.odb EXTRACT_SPEF=$(BUILD_DIR)/6_route.spef $(OPENROAD_RUN) flow/lib/extract.tcl \
-	  > $(BUILD_DIR)/logs/6_2_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_2_extract.log; exit 1; }
-	ECO_MODE=func $(OPENROAD_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/logs/6_2_eco.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_2_eco.log; exit 1; }
-	@grep -E '^ECO' $(BUILD_DIR)/logs/6_2_eco.log
+	@eco_in=6_route; \
+	for pass in $$(seq 1 $(ECO_FUNC_PASSES)); do \
+	  echo "ECO func pass $$pass on $$eco_in"; \
+	  EXTRACT_DB=$(BUILD_DIR)/$$eco_in.odb EXTRACT_SPEF=$(BUILD_DIR)/$$eco_in.spef $(OPENROAD_RUN) flow/lib/extract.tcl \
+	    > $(BUILD_DIR)/logs/6_2_extract_$$pass.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_2_extract_$$pass.log; exit 1; }; \
+	  ECO_MODE=func ECO_IN=$$eco_in $(OPENROAD_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/logs/6_2_eco_$$pass.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/logs/6_2_eco_$$pass.log; exit 1; }; \
+	  grep -E '^ECO' $(BUILD_DIR)/logs/6_2_eco_$$pass.log; \
+	  if grep -qx met $(BUILD_DIR)/reports/eco_func_status.txt; then break; fi; \
+	  eco_in=6_2_eco; \
+	done
 	EXTRACT_DB=$(BUILD_DIR)/6_2_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/6_2_eco.spef $(OPENROAD_RUN) flow/lib/extract.tcl \
 	  > $(BUILD_DIR)/logs/6_3_extract.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_3_extract.log; exit 1; }
 	ECO_MODE=shift $(OPENROAD_RUN) flow/$(DESIGN)/eco.tcl > $(BUILD_DIR)/logs/6_3_eco_shift.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/6_3_eco_shift.log; exit 1; }
@@ -188,6 +198,28 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/$(DESIGN).spef
 	@echo "Constraints of $(DESIGN) in $*"
 	VIEW_MODE=$* $(OPENROAD_RUN) flow/$(DESIGN)/views.tcl > $(BUILD_DIR)/logs/8_views_$*.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/8_views_$*.log; exit 1; }
+
+# Hand-off views read back as the level above would: the abstract and slow view placed and timed as a macro, the
+# netlist, parasitics and constraints in a fresh STA session at SS, and the pins against the pin order and the GDS
+READ_BACK_DIR = build/read_back
+STA ?= sta
+
+read-back: $(VIEW_FILES) $(BUILD_DIR)/7_final.gds
+	@mkdir -p $(READ_BACK_DIR)
+	@failed=""; \
+	VIEW_DIR=$(VIEW_DIR) READ_BACK_DIR=$(READ_BACK_DIR) $(OPENROAD_RUN) scripts/read_back_macro.tcl \
+	  > $(READ_BACK_DIR)/macro.log 2>&1 || failed="$$failed macro"; \
+	grep -E '^(read_back_macro|READ BACK)' $(READ_BACK_DIR)/macro.log; \
+	for mode in $(VIEW_MODES); do \
+	  VIEW_DIR=$(VIEW_DIR) READ_BACK_MODE=$$mode $(STA) -no_init -no_splash -exit scripts/read_back_sta.tcl \
+	    > $(READ_BACK_DIR)/sta_$$mode.log 2>&1 || failed="$$failed sta_$$mode"; \
+	  grep -q 'READ BACK STA DONE' $(READ_BACK_DIR)/sta_$$mode.log || failed="$$failed sta_$$mode"; \
+	  grep -E '^(read_back_sta|READ BACK)' $(READ_BACK_DIR)/sta_$$mode.log; \
+	done; \
+	$(PYTHON_EXE) scripts/read_back_pins.py $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_pin_order.cfg \
+	  $(BUILD_DIR)/7_final.gds $(DESIGN) || failed="$$failed pins"; \
+	if [ -n "$$failed" ]; then echo "READ BACK FAIL:$$failed"; exit 1; fi; \
+	echo "READ BACK PASS"
 
 # Pin order for chip integration
 pin_order:

@@ -169,6 +169,16 @@ report_unit "into the CORDIC stages" [expr {[llength $cordic_registers] ? [worst
 set sram_outputs [get_pins -quiet g_lane*.u_arccos.u_sram.u_macro/rd_out*]
 report_unit "from the arccos SRAMs" [expr {[llength $sram_outputs] ? [worst_path -through $sram_outputs] : ""}]
 
+# Report the slack into the SRAMs' pins apart, since their timing views are typical only
+set sram_inputs {}
+foreach pin [get_pins -quiet *u_sram.u_macro/*] {
+  if {[get_property $pin direction] eq "input" && [get_property $pin lib_pin_name] ne "clk"} {
+    lappend sram_inputs $pin
+  }
+}
+note "[llength $sram_inputs] SRAM input pins"
+report_unit "into the SRAM pins" [expr {[llength $sram_inputs] ? [worst_path -to $sram_inputs] : ""}]
+
 # Count logic cells by threshold flavour
 set total 0
 set slvt 0

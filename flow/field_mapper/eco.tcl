@@ -1,11 +1,12 @@
 # Field mapper timing ECO on the routed database
 
 # Choose the round's databases
-# The shift round reads the func round's result and repairs hold alone. It leaves the clock gates' test enable
-# free, so that OpenROAD times the scan inputs of gated registers.
+# A func pass reads the routed database or the previous pass's result, and make runs another pass while a slack
+# is short. The shift round reads the func round's result and repairs hold alone. It leaves the clock gates' test
+# enable free, so that OpenROAD times the scan inputs of gated registers.
 set eco_mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "func"}]
 if {$eco_mode eq "func"} {
-  set eco_in 6_route
+  set eco_in [expr {[info exists ::env(ECO_IN)] ? $::env(ECO_IN) : "6_route"}]
   set eco_out 6_2_eco
 } elseif {$eco_mode eq "shift"} {
   set eco_in 6_2_eco
@@ -55,9 +56,14 @@ proc electrical_violations {} {
 set violations [electrical_violations]
 puts "ECO $eco_mode: $violations pins over their slew or capacitance limit"
 # Slew and capacitance are the func round's to repair, since the shift round changes nothing but hold.
+set status_file $out_dir/reports/eco_${eco_mode}_status.txt
+file delete $status_file
 if {[tcl::mathfunc::min {*}$slacks] >= 0 && ($violations == 0 || $eco_mode eq "shift")} {
   puts "ECO $eco_mode: no path fails, so the database stands unchanged"
   write_db $out_dir/$eco_out.odb
+  set channel [open $status_file w]
+  puts $channel met
+  close $channel
   exit
 }
 
@@ -136,7 +142,42 @@ dict for {name net} $touched {
 }
 puts "ECO $eco_mode: [dict size $touched] nets routed again"
 global_route -end_incremental -congestion_report_file $out_dir/reports/congestion_eco_$eco_mode.rpt
-detailed_route -output_drc $out_dir/reports/eco_${eco_mode}_drc.rpt -verbose 1
+
+# Route, and route again without the wires of each net that the router reports broken
+# The router also rips up and reroutes the wires of untouched neighbours, clock trunks included, and can then stop
+# on a net that it left open (DRT-0206) or a pin that it can no longer reach (DRT-1231). Those nets lose their
+# wires too and are routed again on their kept guides.
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $out_dir/reports/eco_${eco_mode}_drc.rpt -verbose 1} message]
+  set route_log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set broken {}
+  foreach {line name} [regexp -all -inline -line {checkConnectivity break, net (\S+)} $route_log] {
+    dict set broken $name 1
+  }
+  foreach line [regexp -all -inline -line {^.*DRT-1231.*$} $route_log] {
+    if {[regexp {net (\S+)} $line -> name]} {
+      dict set broken $name 1
+    }
+  }
+  if {$attempt == 3 || ![dict size $broken]} {
+    error "the ECO's detailed routing stopped: $message"
+  }
+  foreach name [dict keys $broken] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "the router reports net $name broken, and the database has no such net"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO $eco_mode: routing stopped ($message), [dict size $broken] nets routed again: [join [dict keys $broken] {, }]"
+}
 
 # Stop on any violation that the router left
 if {![file exists $out_dir/reports/eco_${eco_mode}_drc.rpt]} {
@@ -163,5 +204,11 @@ write_spef $out_dir/$eco_out.spef
 foreach corner $corners {
   read_spef -corner $corner $out_dir/$eco_out.spef
 }
-report_slacks "after the repair"
-puts "ECO $eco_mode: [electrical_violations] pins over their slew or capacitance limit after the repair"
+set slacks [report_slacks "after the repair"]
+set violations [electrical_violations]
+puts "ECO $eco_mode: $violations pins over their slew or capacitance limit after the repair"
+
+# Tell make whether another pass is due
+set channel [open $status_file w]
+puts $channel [expr {[tcl::mathfunc::min {*}$slacks] >= 0 && ($violations == 0 || $eco_mode eq "shift") ? "met" : "short"}]
+close $channel
