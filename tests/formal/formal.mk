@@ -4,12 +4,19 @@ FORMAL_BUILD ?= build/formal
 
 .PHONY: formal formal-bad
 
-# Prove the carry bits that the arm products never set
+# Prove the carry bits that the arm products never set, and the symbol history clear after reset
 formal:
 	tests/formal/prove_carry.sh 6 $(FORMAL_BUILD)
+	tests/formal/prove_history.sh 0 $(FORMAL_BUILD)
 
 # Show the proof failing one bit higher, where the carry row does carry
+# Show the history proof failing when the link opens from a free input
 formal-bad:
 	@if tests/formal/prove_carry.sh 7 $(FORMAL_BUILD)/bad; then \
 	  echo "formal-bad: bit 6 was proved 0, so the proof misses it"; exit 1; \
 	else echo "formal-bad: the proof of bits 6 to 0 failed, as it must"; fi
+	@tests/formal/prove_history.sh 1 $(FORMAL_BUILD)/bad; status=$$?; \
+	if [ $$status = 0 ]; then \
+	  echo "formal-bad: the link opened before the clear, so the proof misses it"; exit 1; \
+	elif [ $$status = 1 ]; then echo "formal-bad: the proof of the history clear failed, as it must"; \
+	else echo "formal-bad: the history proof did not reach a counterexample"; exit 1; fi
