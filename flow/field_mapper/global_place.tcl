@@ -62,14 +62,12 @@ proc keep_region {name box pattern} {
 keep_region fir_array $fir_box {^(u_fir|u_taps|u_input)\.}
 keep_region ring $ring_box {^(u_ring_node|u_config|u_ring_reset)\.}
 
-# Finish the placement for timing
+# Finish the placement
 # The FIR band is about 40% full, so a target density of 0.5 spreads the array over most of its band instead of
-# packing it into a corner, and the fuller north band takes its own minimum density. Timing-driven buffers would
-# belong to no region, so the resizer's changes here only weight the nets. Each reweighting rebuffers every driver
-# of the block, about 80,000 pins, and takes most of this stage, so the nets are weighted once, at 64% overflow,
-# where the cells can still move far enough to follow the weights.
-global_placement -skip_initial_place -timing_driven -density 0.5 -keep_resize_below_overflow 0 \
-  -timing_driven_net_reweight_overflow {64}
+# packing it into a corner, and the fuller north band takes its own minimum density. The placer's timing-driven mode
+# rebuffers all 80,000 drivers at each reweighting, about 19 minutes, and placement's own repair closes the same
+# netlist without it, so this pass places for wire length.
+global_placement -skip_initial_place -density 0.5
 remove_regions
 
 # Stitch the scan chains by location
