@@ -78,6 +78,7 @@ set width [ord::dbu_to_microns [$master getWidth]]
 set height [ord::dbu_to_microns [$master getHeight]]
 initialize_floorplan -site $site_name -die_area [list 0 0 [expr {$width + 40}] [expr {$height + 40}]] \
   -core_area [list 10 10 [expr {$width + 30}] [expr {$height + 30}]]
+source $platform_dir/openRoad/make_tracks.tcl
 place_macro -macro_name u_block -location {20 20} -orientation R0
 set inst [[ord::get_db_block] findInst u_block]
 puts "read_back_macro: u_block placed at [lmap value [$inst getLocation] {ord::dbu_to_microns $value}] um, [$inst getPlacementStatus]"
@@ -88,10 +89,15 @@ if {![llength $lib_cell]} {
   fail "the Liberty view has no cell $design"
   exit 1
 }
-set lib_pins [llength [get_lib_pins -quiet */$design/*]]
-puts "read_back_macro: Liberty cell $design with $lib_pins pins"
-if {$lib_pins != $lef_pins} {
-  fail "the Liberty cell has $lib_pins pins and the abstract $lef_pins"
+set missing {}
+foreach mterm [$master getMTerms] {
+  if {[$mterm getSigType] ni {POWER GROUND} && ![llength [get_lib_pins -quiet "*/$design/[$mterm getName]"]]} {
+    lappend missing [$mterm getName]
+  }
+}
+puts "read_back_macro: Liberty cell $design, [expr {$lef_pins - [llength $missing]}] of the abstract's $lef_pins signal pins found"
+if {[llength $missing]} {
+  fail "the Liberty cell lacks [llength $missing] pins of the abstract: [join [lrange $missing 0 9] {, }]"
 }
 create_clock -name clk -period $clock_period [get_ports clk]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
