@@ -17,6 +17,10 @@ a plain run against that record gave `SIGNOFF PASS` (run `signoff_release` in th
 `runs/runs.csv`, and the release sign-off record). The open items at the end of this page do not
 stop sign-off.
 
+Since that run, the RTL and the flow have changed for setup margin, for review finding P4, for the
+frozen outline and for the CI time (commits 825d858 to ef5cdca, closure record). Their full pass
+has not finished, so every figure on this page is still that of commit a6aeb6b.
+
 ## RTL freeze
 
 The RTL is frozen, with the outline at 53% starting utilization: the die is 191.16 um wide and
