@@ -33,7 +33,7 @@ if not macro:
     sys.exit(f"read_back_pins: FAIL no macro {design} in {lef_file}")
 width, height = map(float, re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", macro.group(1)).groups())
 lef_pins = {}
-for name, body in re.findall(r"PIN (\S+)(.*?)END \1\b", macro.group(1), re.S):
+for name, body in re.findall(r"PIN (\S+)(.*?)END \1\s", macro.group(1), re.S):
     if re.search(r"USE (POWER|GROUND)", body):
         continue
     rect = re.search(r"RECT\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)\s+([-\d.]+)", body)
