@@ -75,7 +75,7 @@ First review
      - Three or four micro-rotations a stage miss the 889 ps period by 170 to 730 ps at SS.
      - Two micro-rotations a stage, six CORDIC stages, twelve iterations derived from the finest
        code that the gain register allows.
-     - Routed setup slack into the CORDIC stages, +19.1 ps at SS in the release run
+     - Routed setup slack into the CORDIC stages, +17.3 ps at SS in the closure pass
        (``make routed-checks``)
    * - R8
      - high
@@ -86,7 +86,7 @@ First review
      - medium
      - SRAM clock-to-output plus the interpolation multiply and add come to about 1,010 ps at SS.
      - The SRAM word is registered at the end of P10 and interpolation takes P11.
-     - Setup slack from the arccos SRAMs' read data, +283.4 ps at SS routed in the release run
+     - Setup slack from the arccos SRAMs' read data, +286.9 ps at SS routed in the closure pass
        (``make routed-checks``, an estimate on the SRAMs' typical-only view)
    * - R10
      - medium
@@ -94,16 +94,16 @@ First review
        350 ps.
      - Trunk and top levels built by script from large buffers, with the clock gates as the last
        level.
-     - Clock tree of the release run, ``make routed-checks``: insertion 277.9, 220.6 and
-       192.0 ps and skew 46.7, 35.2 and 30.6 ps at SS, TT and FF
+     - Clock tree of the closure pass, ``make routed-checks``: insertion 277.7, 220.9 and
+       190.9 ps and skew 43.6, 30.4 and 23.7 ps at SS, TT and FF
    * - R11
      - low
      - M6 and M8 both run horizontally, so the M8 and M9 mesh may not reach the lower grid.
      - Vertical M7 straps join the M6 and M8 straps. The first fix, via stacks from the M5 straps
        to M8, left M6 landings as tall as the M8 straps, which the deck forbids (M6.W.2), and a
        drop of 4.4% at the arccos SRAMs.
-     - Power grid build, the supply check in CI, and the release sign-off run: drop 1.62% on VDD
-       and 1.51% on VSS, and no M6.W.2 marker
+     - Power grid build, the supply check in CI, and the closure pass's sign-off: drop 1.63% on
+       VDD and 1.51% on VSS, and no M6.W.2 marker
 
 Second review
 -------------
@@ -199,7 +199,8 @@ that covers it.
        registers, and sign-off found five chain heads 37 ps short.
      - The flow's own shift sessions leave ``scan_mode`` free, and a shift round of the ECO repairs
        hold on the routed database.
-     - Shift-mode hold in the third and release sign-off runs, +24.0 ps at SS and +8.2 ps at FF
+     - Shift-mode hold in the third, release and closure sign-off runs, +27.4 ps at SS and
+       +10.3 ps at FF in the last
    * - P2
      - medium
      - The grid's M7 straps and the dense M5 and M6 straps over the arccos SRAMs take tracks that
@@ -218,7 +219,43 @@ that covers it.
      - low
      - In every arm product, bits 0 to 5 of the final carry row are always zero, so some P12
        registers and the cells that feed only them serve no output.
-     - Register carry bits 30 to 6 only. The change passed the bench but its full pass stopped in
-       the shift round of the ECO, so the released RTL keeps the bits.
-     - ``make formal`` proves bits 5 to 0 zero for both arms (``make formal-bad`` fails on bit 6).
-       Open for the RTL
+     - Register carry bits 30 to 6 only, with zeros below them at the code adder.
+     - ``make formal`` proves bits 5 to 0 zero for both arms (``make formal-bad`` fails on bit 6),
+       and the bench and both netlists' gate simulations pass with the change (closure pass)
+
+Review of the closure changes
+-----------------------------
+
+The changes made after RTL freeze for setup margin were reviewed in the same way: the registered
+pipeline emptiness behind the standby checks, the SRAM address select taken from the datapath's or
+the loader's own read, and the narrower carry registers. The reviewers worked a run stopped with a
+beat transferring in the last cycle of ``sym_ready``, ``run`` = 1 during the drain, a ring access in
+the cycle in which the last beat leaves, a stall and a reset in each of those cycles, the clear
+cycle, a ring read of an arccos SRAM just after a run stops, a tap load with an access pending, and
+the carry columns of the product tree. No beat is lost, no register or memory that a beat uses
+changes while the beat is in the pipeline, and no SRAM reads the wrong address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+   * - C1
+     - low
+     - A ``STATUS`` read served in the last load cycle is captured in the clear cycle and returns
+       0x4, because the pipeline is empty throughout a load. The interface description said 0.
+     - The interface description gives 0x4.
+     - None. No bench run reads ``STATUS`` in that cycle.
+   * - C2
+     - low
+     - The plan said that the emptiness register counts a beat transferring in the same cycle, and
+       that the lanes' valid bits end only there. It counts the beat of the cycle before, which is
+       enough because no guarded access can be served in the one cycle in standby when a beat can
+       still transfer, and the combinational emptiness still reaches the ``STATUS`` read.
+     - The plan's wording.
+     - None needed (wording)
+

@@ -79,10 +79,10 @@ Clocks
 ------
 
 ``clk`` enters at the southwest corner and reaches every register, clock gate and SRAM through a
-trunk of large buffers, placed by script, and a balanced tree below it. The insertion delay from
-the pin to the registers is given in the table below, so that the level above can balance the
-gearbox flops fed from the same root. The figures come from the release run, with extracted
-parasitics and without on-chip variation.
+trunk of large buffers, placed by script, and a balanced tree below it. Balance the gearbox flops
+fed from the same root to the insertion delays in the table below. The figures come from the
+closure pass (run ``signoff_closure``, commit 075700c) on the routed database with extracted parasitics and
+without on-chip variation, measured at the register and SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -92,17 +92,17 @@ parasitics and without on-chip variation.
      - Earliest register
      - Skew
    * - SS
-     - 277.9 ps
-     - 231.2 ps
-     - 46.7 ps
+     - 277.7 ps
+     - 234.1 ps
+     - 43.6 ps
    * - TT
-     - 220.6 ps
-     - 185.4 ps
-     - 35.2 ps
+     - 220.9 ps
+     - 190.5 ps
+     - 30.4 ps
    * - FF
-     - 192.0 ps
-     - 161.4 ps
-     - 30.6 ps
+     - 190.9 ps
+     - 167.2 ps
+     - 23.7 ps
 
 ``ring_clk`` is asynchronous to ``clk``. Only the ring node and the ring side of the crossing use
 it.
@@ -131,18 +131,83 @@ budgets hold for the tree as built.
 
 Every port is driven by, or loaded as, a ``BUFx2_ASAP7_75t_L`` with 5 fF.
 
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low
+and asynchronous at the pins, and each passes through a three-stage synchronizer, so the block
+enters reset three or four clock edges after a pin falls and leaves it three or four edges after
+the pin rises. Keep both clocks running during a reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Order
+   * - ``rst_n``
+     - 30 ns (3 ``ring_clk`` periods)
+     - any; the ring side sees it through its own synchronizer and returns a frame in service with
+       the reset status
+   * - ``ring_rst_n``
+     - 30 ns (3 ``ring_clk`` periods)
+     - any; an access that the ``clk`` side has started completes
+
+The two resets may be applied and released in either order or together. After ``rst_n`` the block
+is in standby with its registers at their reset values, and a run starts only after a write of
+``run`` = 1 over the ring, which loads the taps and clears the symbol history. SRAM contents and the
+tap registers are kept through a reset. The four-state simulation of the final netlist (``make
+scan-xstate``) shows no control output unknown after reset with ``dac_stall`` at 0, 1 and X.
+
 Modes and scan
 --------------
 
-Hold ``scan_en`` and ``scan_mode`` low in functional operation. In scan shift both are high, both
-clocks run at 10 ns, and nine chains shift at once: eight on ``clk`` from ``scan_in[7:0]`` to
-``scan_out[7:0]`` and one on ``ring_clk`` from ``scan_in[8]`` to ``scan_out[8]``. The kit's scan
-flip-flop has only an inverted output, so a chain inverts the data an odd or even number of times.
-The scan shift simulation prints each chain's length and parity.
+Hold ``scan_en`` and ``scan_mode`` low in functional operation. For scan shift, hold both high and
+run both clocks at 10 ns. Nine chains shift at once:
 
-Power
------
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Scan in, scan out
+     - Flip-flops
+   * - 0 to 7
+     - ``clk``
+     - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - 934 on chains 0 to 6, 929 on chain 7
+   * - 8
+     - ``ring_clk``
+     - ``scan_in[8]``, ``scan_out[8]``
+     - 88
+
+``scan_mode`` opens every clock gate, so each chain shifts on every edge. The kit's scan flip-flop
+has only an inverted output, so a chain inverts its data an odd or even number of times, and the
+scan shift simulation (``make scan-shift``) prints each chain's length and parity. The chains
+insert no lockup latch, so the level above must not join two of them on different clocks. Shift
+timing is signed off at 100 MHz in the ``shift`` mode: +623.7 ps of setup slack and +27.4 ps of
+hold slack at SS, and +10.3 ps of hold slack at FF.
+
+Power and layers
+----------------
+
+The supply pins are ``VDD`` and ``VSS``, the block's M9 straps described above. The block uses M1
+to M7 for signals and M1, M2 and M5 to M9 for its grid. Route nothing of the level above over the
+block below M10, and join the M9 straps with your own grid or bumps. The block needs no keep-out
+beyond its outline, since its pins lie on the die edge and its cells and SRAMs keep 2.16 um inside
+it.
 
 The specification limits the static IR drop to 3% of each rail, taking each ``fakeram7_64x28`` at
-1.0 mW and the ``fakeram7_256x32`` at 1.5 mW. The drop in the level above adds to the block's, so
-the chip's budget must leave room for it.
+1.0 mW and the ``fakeram7_256x32`` at 1.5 mW. Fed on all its M9 straps, the block's own drop is
+1.63% on VDD and 1.51% on VSS (an estimate, since the SRAMs' power comes from their typical
+views). The drop of the level above adds to it, so the chip's grid and bumps must stay within
+1.37% on VDD and 1.49% on VSS up to the block's straps. The block draws 47.5 mW at TT on
+the sustained workload, of which 37.9 mW in the nine SRAMs.
+
+SRAM views
+----------
+
+The kit's ``fakeram7_256x32`` and ``fakeram7_64x28`` have a typical timing view only. Every path
+into or out of them, the worst setup path into their pins (+19.9 ps at SS) included, and
+their power are estimates until views at SS and FF exist. Replace the macros with the chip's own
+memories before tape-out and repeat the sign-off of this block.

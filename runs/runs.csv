@@ -43,3 +43,13 @@ grt_release,global route,24,-7.6,-15.2,10.0,0,,,signoff_release.rst
 route_release,detailed route,24,,,,0,0,,signoff_release.rst
 eco_release,eco,24,0.2,0.0,8.2,0,0,,signoff_release.rst
 signoff_release,sign-off (both modes),24,0.2,0.0,8.2,0,0,12269,signoff_release.rst
+place_two_reweights,placement (closure netlist),24,5.6,0.0,-12.7,,,12263,ci.rst
+place_one_reweight,placement (closure netlist),24,10.0,0.0,-12.5,,,12264,ci.rst
+ci_make_test_serial,make test (stopped),24,,,,,,,ci.rst
+ci_clean_clone_closure,global placement,24,,,,,,,ci.rst
+place_closure,placement,24,7.4,0.0,-11.8,,,12269,closure.rst
+cts_closure,clock tree,24,7.9,0.0,7.5,,,,closure.rst
+grt_closure,global route,24,0.9,0.0,10.5,0,,,closure.rst
+route_closure,detailed route,24,,,,0,0,,closure.rst
+eco_closure,eco,24,3.9,0.0,9.9,0,0,,closure.rst
+signoff_closure,sign-off (both modes),24,3.9,0.0,9.9,0,0,12172,closure.rst
