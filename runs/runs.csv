@@ -53,3 +53,4 @@ grt_closure,global route,24,0.9,0.0,10.5,0,,,closure.rst
 route_closure,detailed route,24,,,,0,0,,closure.rst
 eco_closure,eco,24,3.9,0.0,9.9,0,0,,closure.rst
 signoff_closure,sign-off (both modes),24,3.9,0.0,9.9,0,0,12172,closure.rst
+release_1_0,sign-off --release,24,3.9,0.0,9.9,0,0,12172,release_1_0.rst

@@ -10,51 +10,77 @@ dual-drive Mach-Zehnder modulator with two 8-bit codes a sample: eight samples a
 
 ![Routed layout](doc/layout_routed.png)
 
-The block is signed off in both modes. `make signoff` rebuilt a clean checkout of commit a6aeb6b to
-GDS, and its own checks and every sign-off check passed except the record, which still held the
-previous pass's figures. `signoff run --record` on the same database wrote `runs/signoff.csv`, and
-a plain run against that record gave `SIGNOFF PASS` (run `signoff_release` in the run table
-`runs/runs.csv`, and the release sign-off record). The open items at the end of this page do not
-stop sign-off.
+## Release 1.0
 
-Since that run, the RTL and the flow have changed for setup margin, for review finding P4, for the
-frozen outline and for the CI time (commits 825d858 to ef5cdca, closure record). Their full pass
-has not finished, so every figure on this page is still that of commit a6aeb6b.
+This is release 1.0 of the block. Every figure below comes from one run, `make signoff` from a
+clean clone of commit 075700c at eight threads (run `signoff_closure` in `runs/runs.csv`, closure
+record and release record). `signoff run --record` on its final database renewed
+`runs/signoff.csv`, the make's own sign-off run then gave `SIGNOFF PASS field_mapper: 28 passed`
+with the record compared, its own checks passed, and `signoff run --release` on the same database
+gave `SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Figures that pass through the SRAMs rest on their
+typical-only timing views and are estimates.
 
-## RTL freeze
-
-The RTL is frozen, with the outline at 53% starting utilization: the die is 191.16 um wide and
-127.44 um high (24,361.4 um2), and the core 186.84 by 123.12 um (23,003.7 um2). An RTL change needs
-a reason from a report, a review or a failing test.
+The outline was fixed at RTL freeze: the die is 191.16 um wide and 127.44 um high (24,361.4 um2),
+and the core 186.84 by 123.12 um (23,003.7 um2). The RTL changed after freeze only with a reason
+from a report or a review (closure record).
 
 ## Targets and results
 
-Every figure comes from the release run on commit a6aeb6b: the sign-off run, and `make
-routed-checks`, `make scan-shift` and `make scan-xstate` on the same final database. Figures that
-pass through the SRAMs rest on their typical-only timing views and are estimates.
-
 | Target | Specification | Result |
 |---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | setup +0.2 ps in `func` (estimate) |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +24.0, +13.2 and +8.2 ps at SS, TT and FF; `shift` +24.0, +13.2 and +8.2 ps (setup +645 ps) |
-| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +13.6 ps |
-| Worst setup slack from the tap registers, routed, SS | >= 0 | +23.0 ps |
-| Clock insertion delay, every corner | at most 350 ps | 277.9, 220.6 and 192.0 ps at SS, TT and FF |
-| Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 46.7, 35.2 and 30.6 ps at SS, TT and FF |
-| SLVT share | at most 32% of cells | 19.4% (18,022 of 93,049 cells) |
-| Outline | 3:2, long side north, 53% starting utilization | 191.16 x 127.44 um die, 52.7% at the floorplan, 58.3% routed |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | setup +3.9 ps in `func` (TT +152.5, FF +219.3), on the symbol history's broadcast to the FIR |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +27.4, +15.7 and +9.9 ps; `shift` +27.4, +15.7 and +10.3 ps (shift setup +623.7 ps) |
+| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +19.9 ps (into an arccos SRAM address, estimate) |
+| Worst setup slack from the tap registers, routed, SS | >= 0 | +41.2 ps |
+| Worst setup slack into any SRAM pin, routed, SS | reported | +19.9 ps (estimate) |
+| Clock insertion delay, every corner | at most 350 ps | 277.7, 220.9 and 190.9 ps at SS, TT and FF |
+| Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 43.6, 30.4 and 23.7 ps at SS, TT and FF (71.2, 52.5 and 42.0 ps with the clock gates' own pins) |
+| SLVT share | at most 32% of cells | 19.3% (17,887 of 92,603 cells) |
+| Outline | 3:2, long side north, 53% starting utilization, fixed at freeze | 191.16 x 127.44 um die, 52.25% at the floorplan, 57.8% routed |
 | Pin sides and order | DAC bus and stall north, symbols south, ring and scan west, clock southwest | as specified, in the order of `flow/field_mapper/pin_order.cfg` |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, the grid's mesh on M8 and M9, no router violation |
-| Static IR drop | at most 3% per rail | 1.62% (11.3 mV) on VDD, 1.51% (10.5 mV) on VSS (estimate) |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) on VDD, 1.51% (10.6 mV) on VSS (estimate) |
 | DRC | no class of error beyond a stock block's | no marker outside the 19 rules that stock blocks break too (52 of the 260 windows) |
-| LVS | every pin on its net | pass |
-| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 950, 944 and 88 flops, every chain shifts |
+| LVS | every pin on its net | pass, 0 of 98,847 nets open |
+| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 934, 929 and 88 flops, every chain shifts |
 | Samples a cycle, no stall | 8 | 8.000 (bench workload run) |
-| Random-stall run against the model | no sample lost or repeated | passes on the RTL and on both netlists |
-| Size | about 50,000 cells | 80,992 cells at T = 24, the planned size (first synthesis record) |
-| Power at TT on the workload | | 47.35 mW, of which 37.9 mW in the nine SRAMs (estimate) |
-| Coverage | 90% of lines and branches | 100% of 419 lines and 100% of 197 branches |
+| Random-stall run against the model | no sample lost or repeated | 3,000 beats (24,000 samples) over 70,860 cycles, on the RTL and on both netlists |
+| Size | about 50,000 cells | 80,463 cells at T = 24 at synthesis, the planned size (first synthesis record) |
+| Power at TT on the workload | | 47.5 mW, of which 37.9 mW in the nine SRAMs (estimate) |
+| Coverage | 90% of lines and branches | 100% of 425 lines and 100% of 201 branches |
 | Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 |
+
+## Closed and open
+
+Closed in this release:
+
+- The worst setup path no longer runs from every lane's valid bits through the standby gate to an
+  arccos SRAM's address pin. The standby checks read a registered pipeline emptiness, and each SRAM's
+  address follows the datapath's own read. The worst slack into any SRAM pin is +19.9 ps at SS.
+- Bits 0 to 5 of each arm product's carry row, always zero (`make formal`), are no longer
+  registered: 128 flip-flops fewer (review finding P4). The ECO's `func` round now runs until its
+  slacks are met, and a round reroutes any net that detailed routing reports broken.
+- The die is the frozen outline, and the floorplan reports the starting utilization, 52.25%.
+- CI passed on a clean clone in 16 min 14 s, under its 20-minute aim (CI record).
+
+Open:
+
+- Setup at SS in `func` is met by +3.9 ps, short of the +15 ps that the closure aimed at. The
+  SRAM paths that limited it are gone (+19.9 ps into any SRAM pin). The worst paths are now the
+  symbol history's broadcast from the input unit to the eight FIR lanes' first compressors, which
+  one attempt has not yet addressed. The specification's limit, slack >= 0, is met.
+- The symbol history proof (`make formal`) covers the sequential part of the history clock gate's
+  reset term. That only the FIR lanes' P1 registers, gated by the input's valid bit, read the history
+  was read from the RTL and is not proved.
+- No bench run reads `STATUS` in the load's clear cycle (review of the closure changes, C1), and
+  none places a guarded write in the first cycle after the pipeline drains.
+- The ECO's second `func` pass and its reroute of broken nets were not exercised by the closure
+  pass, which met every slack in one pass with no routing stop.
+- Sign-off adds the specification's macro power (1.0 mW for each `fakeram7_64x28`, 1.5 mW for the
+  `fakeram7_256x32`) to the 3.16 mW of each SRAM's own view, so each arccos SRAM counts about
+  4.2 mW in the drop and power figures, where the specification takes 1.0 mW. The drop limit is
+  met with that load.
+- The SRAMs have typical timing views only, so every figure through them is an estimate.
 
 ## Using the repository
 
@@ -66,9 +92,10 @@ The test command is
 
     make test
 
-which runs the reference model's self-test, regenerates and compares the test cases, proves the
-arm products' constant carry bits (`make formal`), runs the unit benches and runs every top-level
-bench run. `.ci/run` is what continuous integration runs.
+which runs the reference model's self-test, regenerates and compares the test cases, runs the
+proofs (`make formal`: the arm products' constant carry bits, and that no beat enters the symbol
+history between a reset and the load's clear), runs the unit benches and runs every top-level bench
+run. `.ci/run` is what continuous integration runs.
 
 | Command | What it does |
 |---|---|
@@ -78,12 +105,12 @@ bench run. `.ci/run` is what continuous integration runs.
 | `make routed-checks` | stall and tap slack, clock insertion and skew at every corner, Vt share, outline and pins |
 | `make scan-shift` | the scan shift simulation through every chain of the final netlist |
 | `make scan-xstate` | the four-state reset simulation of the final netlist |
+| `make read-back` | the views read back as the level above would: macro placement, STA at SS, pins against the GDS |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/field_mapper.toml` |
 
 Each check of the project's own has a `-bad` target that shows it failing on a planted fault. Every
-OpenROAD stage runs at eight threads (`flow/field_mapper/config.mk`), so runs repeat exactly. The
-release run, on a new machine, gave every stage figure of the previous pass to the tenth of a
-picosecond and the same routed picture.
+OpenROAD stage runs at eight threads (`flow/field_mapper/config.mk`), so runs repeat exactly: the
+closure pass placed the design exactly as the placement runs before it had.
 
 ## Layout of the repository
 
@@ -100,27 +127,3 @@ picosecond and the same routed picture.
 | `doc/` | the specification, the interface description, the integration notes and the design review |
 | `runs/` | the run table and the records of the runs that decided something |
 
-## Open items
-
-- Setup at SS in `func` is met by +0.2 ps, so the block has almost no setup margin at sign-off. The
-  worst paths are from an arccos valid bit, which synthesis shares among lanes, through the
-  held-segment select to an arccos SRAM's address pin, so the figure rests on the SRAM's typical-only
-  view.
-- In every arm product, bits 0 to 5 of the final carry row are always zero (proved by `make
-  formal`), so some P12 registers and the cells that feed only them serve no output. The RTL
-  change that drops them (128 flip-flops and 707 cells at the first synthesis) passed the bench,
-  but its full pass stopped in the shift round of the ECO, where detailed routing broke the
-  connectivity of a clock trunk net that the round had not touched (arm carry record). The
-  released RTL keeps the registers.
-- Mutants of seed 2 leave three survivors, two in the low columns of the arm product tree and one
-  in the reset term of the history clock gate. None of them can change an output, as a probe
-  over every input of those columns showed.
-- The clock skew is judged at the register and SRAM clock pins. Counted with the clock gates' own
-  clock pins, which are nodes of the tree one level above their registers, the spread is 80.4, 60.4 and 50.7 ps
-  at SS, TT and FF. The gates' timing is the clock gating check, which sign-off passes.
-- Sign-off adds the specification's macro power (1.0 mW for each `fakeram7_64x28`, 1.5 mW for the
-  `fakeram7_256x32`) to the 3.16 mW of each SRAM's own view, so each arccos SRAM counts about
-  4.2 mW in the drop and power figures, where the specification takes 1.0 mW. The drop limit is
-  met with that load.
-- `.ci/run` took 24 min 14 s on its last clean-clone run, above its 20-minute aim. Global
-  placement of the full block is most of it.
