@@ -1,8 +1,11 @@
 # Field mapper constraints, functional mode
 
+# Grade limits
+source constraints/field_mapper_limits.tcl
+
 # Clocks
-create_clock -name clk -period 889 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name clk -period [grade_period clk func] [get_ports clk]
+create_clock -name ring_clk -period [grade_period ring_clk func] [get_ports ring_clk]
 
 # Mode
 # Functional mode holds scan shift and the test enable of every clock gate low.
@@ -10,6 +13,7 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
 # Boundary, derates, port budgets and crossings
+set sdc_mode func
 source constraints/field_mapper_common.tcl
 
 # Scan ports

@@ -1,8 +1,11 @@
 # Field mapper constraints, scan shift mode
 
+# Grade limits
+source constraints/field_mapper_limits.tcl
+
 # Clocks
-create_clock -name clk -period 10000 [get_ports clk]
-create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+create_clock -name clk -period [grade_period clk shift] [get_ports clk]
+create_clock -name ring_clk -period [grade_period ring_clk shift] [get_ports ring_clk]
 
 # Mode
 # Shift mode holds scan shift and the test enable of every clock gate high. The flow's own repair session leaves the
@@ -15,6 +18,7 @@ if {![info exists ::scan_mode_free] || !$::scan_mode_free} {
 }
 
 # Boundary, derates, port budgets and crossings
+set sdc_mode shift
 source constraints/field_mapper_common.tcl
 
 # Functional ports

@@ -2,10 +2,18 @@
 
 DESIGN ?= field_mapper
 include flow/$(DESIGN)/config.mk
-BUILD_DIR ?= build/$(DESIGN)
+
+# Speed grade
+# GRADE=1g2 builds the 1.2 GHz grade from the same sources, with the clock and budgets of its limits file and a
+# build folder of its own. Without it, the base grade is built.
+GRADE ?=
+GRADE_NAME = $(DESIGN)$(if $(GRADE),_$(GRADE))
+GRADE_LIMITS = signoff/$(GRADE_NAME).limits.toml
+
+BUILD_DIR ?= build/$(GRADE_NAME)
 RTL_FILES ?=
 FLOW_HOME ?= /opt/orfs/flow
-export DESIGN BUILD_DIR NUM_THREADS RTL_FILES FLOW_HOME
+export DESIGN GRADE BUILD_DIR NUM_THREADS RTL_FILES FLOW_HOME
 
 # Hand-off views
 VIEW_DIR = $(BUILD_DIR)/views
@@ -20,7 +28,7 @@ OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 
 # Inputs shared by every stage
-FLOW_SETUP = flow/lib/platform.tcl flow/$(DESIGN)/setup.tcl
+FLOW_SETUP = flow/lib/platform.tcl flow/$(DESIGN)/setup.tcl constraints/$(DESIGN)_limits.tcl $(GRADE_LIMITS)
 SESSION_SETUP = $(FLOW_SETUP) flow/lib/open.tcl
 TIMING_SETUP = $(SESSION_SETUP) $(wildcard constraints/$(DESIGN)_*)
 RTL_SOURCES = $(if $(strip $(RTL_FILES)),$(RTL_FILES),design.json $(wildcard rtl/*.sv))
@@ -201,7 +209,7 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/$(DESIGN).spef
 
 # Hand-off views read back as the level above would: the abstract and slow view placed and timed as a macro, the
 # netlist, parasitics and constraints in a fresh STA session at SS, and the pins against the pin order and the GDS
-READ_BACK_DIR = build/read_back
+READ_BACK_DIR = build/read_back$(if $(GRADE),_$(GRADE))
 STA ?= sta
 
 read-back: $(VIEW_FILES) $(BUILD_DIR)/7_final.gds

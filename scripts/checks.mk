@@ -3,7 +3,7 @@
 DESIGN ?= field_mapper
 BUILD_DIR ?= build/$(DESIGN)
 CHECK_THREADS ?= 3
-CHECK_BUILD ?= build/checks
+CHECK_BUILD ?= build/checks$(if $(GRADE),_$(GRADE))
 CHECK_DB ?= $(BUILD_DIR)/4_place.odb
 ROUTED_DB ?= $(BUILD_DIR)/7_final.odb
 XSTATE_NETLIST ?= $(BUILD_DIR)/1_synth.v

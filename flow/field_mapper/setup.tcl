@@ -33,8 +33,9 @@ foreach macro $macro_names {
   lappend macro_libs $lib_dir/$macro.lib
 }
 
-# Clock targets in ps
-set clock_period 889
+# Clock target of the grade, in ps
+source constraints/field_mapper_limits.tcl
+set clock_period [grade_period clk func]
 set num_threads [expr {[info exists ::env(NUM_THREADS)] ? $::env(NUM_THREADS) : 8}]
 
 # Outline fixed at RTL freeze

@@ -1,7 +1,7 @@
 # Scan shift simulation
 
-SCAN_DB ?= build/field_mapper/7_final.odb
-SCAN_BUILD ?= build/scan
+SCAN_DB ?= $(BUILD_DIR)/7_final.odb
+SCAN_BUILD ?= build/scan$(if $(GRADE),_$(GRADE))
 SCAN_THREADS ?= 2
 SCAN_NAME = $(basename $(notdir $(SCAN_DB)))
 SCAN_NETLIST = $(SCAN_BUILD)/$(SCAN_NAME)/netlist.v
