@@ -117,17 +117,28 @@ budgets hold for the tree as built.
    :header-rows: 1
 
    * - Ports
-     - Budget outside the block
+     - Budget outside the block, 1.125 GHz
+     - Budget outside the block, 1.2 GHz
    * - ``sym_*`` inputs and ``sym_ready``
      - 445 ps of the 889 ps period
+     - 417 ps of the 833 ps period
    * - ``dac_stall``
      - 311 ps, from a register in the gearbox
+     - 291 ps, from a register in the gearbox
    * - ``dac_data`` and ``dac_valid``
      - 355 ps, to registers in the gearbox
+     - 333 ps, to registers in the gearbox
    * - ``ring_*`` data
      - 4 ns of the 10 ns ring period
+     - the same
    * - ``scan_in`` and ``scan_out``
      - 4 ns of the 10 ns shift period, in ``shift`` only
+     - the same
+
+The two grades have the same pins, outline and latency, so either drops into the same place. You
+take the grade's views from its own build folder (``build/field_mapper`` or
+``build/field_mapper_1g2``), and its constraints from ``constraints/field_mapper_func.sdc`` with
+``GRADE`` set to ``1g2`` for the faster grade.
 
 Every port is driven by, or loaded as, a ``BUFx2_ASAP7_75t_L`` with 5 fF.
 

@@ -20,7 +20,7 @@ Ports
      - in
      - 1
      -
-     - compute clock, 889 ps
+     - compute clock, 889 ps (1.2 GHz grade 833 ps)
    * - ``rst_n``
      - in
      - 1

@@ -8,8 +8,9 @@ the two arm phases sets the optical phase, and half their difference sets the fi
 because the field of a dual-drive modulator is proportional to
 cos((phi_a - phi_b)/2) exp(j (phi_a + phi_b)/2).
 
-The block is one flat ASAP7 macro, ``field_mapper``, clocked at 1.125 GHz (889 ps). It takes four
-symbols in every cycle and emits eight samples in every cycle, each as two 8-bit drive codes, which
+The block is one flat ASAP7 macro, ``field_mapper``, clocked at 1.125 GHz (889 ps). A faster speed
+grade, ``field_mapper_1g2``, is the same RTL, pins, outline and latency clocked at 1.2 GHz (833 ps).
+It takes four symbols in every cycle and emits eight samples in every cycle, each as two 8-bit drive codes, which
 is 9 GS/s at two samples per symbol. The chip carries four copies on one configuration ring.
 
 The ports, the ring frame and the register map are in the interface description. The reference
@@ -365,7 +366,7 @@ Clocks
      - Period in ``shift``
      - Registers
    * - ``clk``
-     - 0.889 ns
+     - 0.889 ns (1.2 GHz grade 0.833 ns)
      - 10 ns
      - datapath, SRAMs, configuration registers, clk side of the crossing
    * - ``ring_clk``
@@ -375,7 +376,7 @@ Clocks
 
 The two clocks are asynchronous. Both run whenever either reset is applied. Setup is judged at SS
 (0.63 V, 100 C) and hold at SS and FF, with 5% on-chip variation, 27 ps of setup uncertainty and
-10 ps of hold uncertainty. The SRAMs have only a typical view, so their delays are derated by 10%,
+10 ps of hold uncertainty. Both grades are judged at the same corners, derates and uncertainties. The SRAMs have only a typical view, so their delays are derated by 10%,
 and every figure that depends on them is an estimate.
 
 Clock gates. Every pipeline register group sits behind an ICG cell whose enable is the advance
@@ -434,7 +435,7 @@ Modes and scan
    * - ``func``
      - 0
      - 0
-     - ``clk`` at 889 ps, ``ring_clk`` at 10 ns
+     - ``clk`` at 889 ps (1.2 GHz grade 833 ps), ``ring_clk`` at 10 ns
    * - ``shift``
      - 1
      - 1
@@ -556,19 +557,31 @@ Budgets
    :header-rows: 1
 
    * - Path
-     - Budget at SS
+     - Budget at SS, 1.125 GHz
+     - Budget at SS, 1.2 GHz
    * - ``dac_stall`` to the clock-gate enables
      - 889 - 311 - 27 ps, less the gate's setup, its earlier clock arrival and OCV, about 420 ps
+     - 833 - 291 - 27 ps, less the same, about 385 ps
    * - ``sym_*`` inputs to their registers
      - 889 - 445 - 27 ps, about 410 ps
+     - 833 - 417 - 27 ps, about 390 ps
    * - output registers to ``dac_*`` pins
      - 889 - 355 - 27 ps, less clock-to-output, about 450 ps
+     - 833 - 333 - 27 ps, less clock-to-output, about 420 ps
    * - tap registers through the broadcast to the P1 registers
      - one period, with the broadcast no longer than half the FIR array's height
+     - the same
    * - turn-count loop
      - one period, about 6 bits of add, compare and select
+     - the same
    * - ring crossing
      - one ``clk`` period, by ``set_max_delay``
+     - the same
+
+The 1.2 GHz grade keeps each port budget at the base grade's share of the period (half for the
+symbol link, 35% for ``dac_stall`` and 40% for the DAC bus), so the framer and the gearbox see the
+same proportions at either grade. The grade's limits file is the one source of the period and the
+budgets, and the constraints of both grades read them from it.
 
 Static IR drop is at most 3% of each rail (21 mV at 0.7 V), with each ``fakeram7_64x28`` at 1.0 mW
 and the ``fakeram7_256x32`` at 1.5 mW. SLVT cells are at most 32% of all cells, and LVT is

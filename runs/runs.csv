@@ -54,3 +54,4 @@ route_closure,detailed route,24,,,,0,0,,closure.rst
 eco_closure,eco,24,3.9,0.0,9.9,0,0,,closure.rst
 signoff_closure,sign-off (both modes),24,3.9,0.0,9.9,0,0,12172,closure.rst
 release_1_0,sign-off --release,24,3.9,0.0,9.9,0,0,12172,release_1_0.rst
+paths_release_1g2,STA of the release database at 833 ps,24,-52.1,-7482.0,9.9,,,,grade_1g2.rst

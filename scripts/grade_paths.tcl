@@ -31,7 +31,7 @@ set classes {
   pairs       {u_fir.u_pairs.*}            {u_fir.*}                  "tap pair sums to the FIR lanes"
   taps        {u_taps.*}                   {*}                        "tap registers onward"
   fir_p2      {u_fir.g_lane*}              {u_fir.g_lane*.out_*}      "FIR final tree and rounding, P2"
-  cordic_in   {u_fir.*}                    {g_lane*.u_cordic.g_stage\[0\].*} "FIR output into the CORDIC first stage"
+  cordic_in   {u_fir.*}                    {g_lane*.u_cordic.g_stage(0).*} "FIR output into the CORDIC first stage"
   cordic      {g_lane*.u_cordic.*}         {g_lane*.u_cordic.*}       "CORDIC rotations"
   stall       {dac_stall}                  {*}                        "dac_stall into the held segment and the SRAM address"
   turns       {u_unwrap.*}                 {u_unwrap.*}               "turn count loop"
@@ -52,10 +52,10 @@ proc class_of {start end} {
   return other
 }
 
-# Name a pin by its instance, or a port by itself
+# Name a pin by its instance, or a port by itself, with indices in parentheses for matching
 proc point_name {pin} {
-  set name [get_full_name $pin]
-  return [regsub {/[^/]+$} $name ""]
+  set name [regsub {/[^/]+$} [get_full_name $pin] ""]
+  return [regsub -all {\\?\[(\d+)\\?\]} $name {(\1)}]
 }
 
 # Collect the worst path into each failing endpoint

@@ -1,0 +1,141 @@
+Speed grade 1.2 GHz
+===================
+
+The 1.2 GHz grade is the released block clocked at 833 ps, with its port budgets at the base grade's
+share of the period and every other limit unchanged. The release has +3.9 ps of setup slack at SS
+(run ``signoff_closure``), so the grade needs about 56 ps from the paths that hold that margin.
+
+Failing paths on the release database
+-------------------------------------
+
+The release database was timed again with the grade's constraints and no new layout, in two ways.
+``signoff run signoff/field_mapper_1g2.toml --only timing -D
+final=.../7_final`` on the release's final database gave:
+
+.. code-block:: text
+
+   fail setup/func/SS: -0.052085 ns (at least 0), u_input.history[1]$_SDFF_PP0_/QN to
+     u_fir.g_lane[6].u_lane.u_final_i.g_level[1].g_compress.g_group[0].a[3]$_DFF_P_/D;
+     493 of 15945 endpoints miss, by 7.482 ns in all
+   figures: period_ns=0.833 setup_slack_ns=-0.052085 hold_slack_ns=0.009859
+
+``scripts/grade_paths.tcl`` (run ``paths_release_1g2``: release netlist, sign-off's SS parasitics,
+``GRADE=1g2``) groups the 493 failing endpoints by the class of their worst path. Depth is the
+number of cells between the launching register and the endpoint.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Endpoints
+     - Worst slack
+     - Depth
+     - Worst path
+   * - symbol history to the FIR lanes
+     - 152
+     - -52.1 ps
+     - 9
+     - ``u_input.history[1]`` to a lane 6 P1 register
+   * - FIR final tree and rounding (P2)
+     - 85
+     - -43.9 ps
+     - 18
+     - lane 6 P1 register to ``out_q[7]``
+   * - tap pair sums to the FIR lanes
+     - 7
+     - -43.5 ps
+     - 8
+     - ``u_pairs.g_pair[13].sum_q[0]`` to a lane 7 P1 register
+   * - FIR output into the CORDIC first stage
+     - 60
+     - -38.7 ps
+     - 23
+     - lane 3 ``out_q[11]`` to the fold stage's ``y_out[11]``
+   * - arccos interpolation
+     - 20
+     - -30.5 ps
+     - 24
+     - ``p10_fraction[6]`` to ``out_theta[14]``
+   * - static gains into the arm products
+     - 10
+     - -29.3 ps
+     - 16
+     - ``u_config.gain_a[6]`` to lane 6 ``p12_sum_a[15]``
+   * - unwrapped phase into the arm products
+     - 113
+     - -25.4 ps
+     - 20
+     - ``u_unwrap.out_unwrapped[114]`` to lane 6 ``p12_sum_a[22]``
+   * - CORDIC rotations
+     - 14
+     - -21.5 ps
+     - 21
+     - lane 0 stage 2 ``x_out[6]`` to stage 3 ``x_out[14]``
+   * - arccos angle into the arm products
+     - 27
+     - -18.9 ps
+     - 21
+     - lane 6 ``out_theta[1]`` to ``p12_sum_a[12]``
+   * - ``dac_stall`` into the held segment and the SRAM address
+     - 5
+     - -15.4 ps
+     - 15
+     - ``dac_stall`` to lane 0's arccos SRAM address
+
+No path from the tap registers or in the turn-count loop fails at 833 ps. The tap registers reach
+the FIR only through the pair sums, whose class is listed.
+
+Cause
+-----
+
+The worst paths of five classes run through chains of the kit's full-adder cell, which every
+carry-save tree instantiates. At SS ``FAx1_ASAP7_75t_L`` takes 65 to 126 ps a level, because its
+outputs are weak and their slew reaches 170 ps:
+
+.. code-block:: text
+
+   u_input.history[1]  QN                     64.6
+   u_input._2_          INVx1, fanout 5       68.2   slew 150.4
+   lane 6 _966_ _968_   BUFx2, BUFx2         142.7
+   lane 6 _1001_        XNOR2x2               63.5
+   group tree levels 1 to 4, FAx1 SN/CON     126.1 110.8 64.4 36.1 114.6
+   slack                                     -52.1
+
+Five adder levels take 452 ps of the history path's 730, and the broadcast to the lane takes 210.
+The P2 path spends 230 ps in three levels before its carry-propagate adder, the arccos path six
+levels, and the arm products seven. The CORDIC paths hold no full adder: the fold stage negates I and
+Q with one carry chain and then rotates twice, three chains in a row.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Physical
+     - RTL
+   * - symbol history to the FIR lanes
+     - repair sizes the broadcast at 833 ps
+     - trees from gates in place of ``FAx1``; a copy of the history in each lane if the broadcast
+       still binds
+   * - FIR P2, pair sums
+     - none
+     - trees from gates
+   * - arccos interpolation, arm products
+     - none
+     - trees from gates
+   * - CORDIC first stage
+     - SLVT where the repair needs it
+     - the fold and rotation 0 as one sum of ones' complements, so that no negation waits for its
+       own carry
+   * - CORDIC rotations
+     - SLVT and placement
+     - none unless a stage still fails after placement
+   * - ``dac_stall``
+     - the stall's buffer tree from the port, placed toward the lanes
+     - none: the stall must reach every lane's held-segment select in the cycle it arrives
+
+Synthesis maps ``full_adder`` as gates when it is written as logic, and the cell count may rise by
+up to about 14,000 cells, within both grades' ceilings (100,000 and 162,000). Each change is judged
+by placement at 833 ps before any routing.
