@@ -238,7 +238,7 @@ image: $(BUILD_DIR)/4_place.odb
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD_DIR)/4_place.def -rd image_file=$(IMAGE_FILE) -rd width=800
 
 # Layout pictures of the routed design, for the run records and the documents
-ROUTED_IMAGE_FILES ?= runs/$(DESIGN)_routed.png doc/layout_routed.png
+ROUTED_IMAGE_FILES ?= runs/$(GRADE_NAME)_routed.png doc/layout_routed$(if $(GRADE),_$(GRADE)).png
 image_routed: $(BUILD_DIR)/7_final.def
 	klayout -zz -r flow/lib/layout_image.py -rd def_file=$(BUILD_DIR)/7_final.def \
 	  -rd image_file=$(word 1,$(ROUTED_IMAGE_FILES)) -rd width=800

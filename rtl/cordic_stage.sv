@@ -22,8 +22,6 @@ module cordic_stage #(
 
   localparam int WIDE_BITS = Y_IN_BITS + 3;
 
-  logic        [X_BITS-1:0]        x_first;
-  logic signed [WIDE_BITS-1:0]     y_first;
   logic                            positive_first;
   logic        [X_BITS-1:0]        x_middle;
   logic signed [Y_MIDDLE_BITS-1:0] y_middle;
@@ -32,26 +30,43 @@ module cordic_stage #(
   logic signed [Y_OUT_BITS-1:0]    y_next;
   logic                            stage_clk;
 
-  // Fold the left half plane by half a turn, with two guard bits
-  // In the first stage x_in and y_in carry the sample, and decisions_in its sign.
+  // Fold the left half plane by half a turn, with two guard bits, and make the first rotation
+  // In the first stage x_in and y_in carry the sample, and decisions_in its sign. The fold and rotation
+  // 0 together give X = 4 (|I| + |Q|) and Y = 4 (|Q| - |I|) or 4 (|I| - |Q|), so each is one sum of the
+  // ones' complements with the negation ones as carries, and no negation waits for its own carry.
   if (FOLD) begin : g_fold
-    logic [Y_IN_BITS:0]        folded_i;
-    logic signed [Y_IN_BITS:0] folded_q;
+    logic                    sign_i;
+    logic                    sign_q;
+    logic [Y_IN_BITS-1:0]    ones_i;
+    logic [Y_IN_BITS-1:0]    ones_q;
+    logic [Y_IN_BITS:0]      magnitude_sum;
+    logic [Y_IN_BITS-1:0]    q_less_i;
+    logic [Y_IN_BITS-1:0]    i_less_q;
 
-    assign folded_i = decisions_in[0] ? -(Y_IN_BITS+1)'(signed'(x_in[Y_IN_BITS-1:0])) : (Y_IN_BITS+1)'(signed'(x_in[Y_IN_BITS-1:0]));
-    assign folded_q = decisions_in[0] ? -(Y_IN_BITS+1)'(y_in) : (Y_IN_BITS+1)'(y_in);
-    assign x_first = X_BITS'({folded_i, 2'b00});
-    assign y_first = WIDE_BITS'({folded_q, 2'b00});
-  end else begin : g_pass
+    assign sign_i = decisions_in[0];
+    assign sign_q = y_in[Y_IN_BITS-1];
+    assign ones_i = x_in[Y_IN_BITS-1:0] ^ {Y_IN_BITS{sign_i}};
+    assign ones_q = y_in ^ {Y_IN_BITS{sign_q}};
+    assign magnitude_sum = (Y_IN_BITS+1)'(ones_i) + (Y_IN_BITS+1)'(ones_q) + (Y_IN_BITS+1)'(sign_i) + (Y_IN_BITS+1)'(sign_q);
+    assign q_less_i = ones_q + ~ones_i + Y_IN_BITS'(sign_q) + Y_IN_BITS'(!sign_i);
+    assign i_less_q = ones_i + ~ones_q + Y_IN_BITS'(sign_i) + Y_IN_BITS'(!sign_q);
+
+    // The folded Q is never negative when it is zero or when the fold flips a negative Q
+    assign positive_first = sign_i ? (sign_q || (y_in == '0)) : !sign_q;
+    assign x_middle = X_BITS'({magnitude_sum, 2'b00});
+    assign y_middle = Y_MIDDLE_BITS'(positive_first ? {q_less_i, 2'b00} : {i_less_q, 2'b00});
+  end else begin : g_rotate
+    logic [X_BITS-1:0]           x_first;
+    logic signed [WIDE_BITS-1:0] y_first;
+
+    // Rotate toward the x axis, adding or subtracting with the carry-in as the negation one
+    // Every result is exact modulo its width, because its true value fits.
     assign x_first = x_in;
     assign y_first = WIDE_BITS'(y_in);
+    assign positive_first = !y_first[WIDE_BITS-1];
+    assign x_middle = x_first + (X_BITS'(y_first >>> FIRST) ^ {X_BITS{!positive_first}}) + X_BITS'(!positive_first);
+    assign y_middle = Y_MIDDLE_BITS'(y_first) + (Y_MIDDLE_BITS'(x_first >> FIRST) ^ {Y_MIDDLE_BITS{positive_first}}) + Y_MIDDLE_BITS'(positive_first);
   end
-
-  // Rotate toward the x axis, adding or subtracting with the carry-in as the negation one
-  // Every result is exact modulo its width, because its true value fits.
-  assign positive_first = !y_first[WIDE_BITS-1];
-  assign x_middle = x_first + (X_BITS'(y_first >>> FIRST) ^ {X_BITS{!positive_first}}) + X_BITS'(!positive_first);
-  assign y_middle = Y_MIDDLE_BITS'(y_first) + (Y_MIDDLE_BITS'(x_first >> FIRST) ^ {Y_MIDDLE_BITS{positive_first}}) + Y_MIDDLE_BITS'(positive_first);
 
   assign positive_second = !y_middle[Y_MIDDLE_BITS-1];
   assign x_next = x_middle + (X_BITS'(y_middle >>> (FIRST + 1)) ^ {X_BITS{!positive_second}}) + X_BITS'(!positive_second);

@@ -1,13 +1,13 @@
 # Failing paths of a grade by class
 
-# Read a routed netlist and its parasitics at SS with a grade's functional constraints. GRADE picks the grade, as in
-# the flow; PATHS_NETLIST and PATHS_SPEF name the netlist and the SS parasitics.
+# Read a routed netlist and its parasitics at SS with a grade's functional constraints, in sta, or a placed
+# database with placement estimates, in openroad. GRADE picks the grade, as in the flow; PATHS_NETLIST and
+# PATHS_SPEF name the netlist and the SS parasitics, or PATHS_DB the database.
 source flow/lib/platform.tcl
 source flow/$::env(DESIGN)/setup.tcl
-set netlist $::env(PATHS_NETLIST)
-set spef $::env(PATHS_SPEF)
 set report_file [expr {[info exists ::env(PATHS_REPORT)] ? $::env(PATHS_REPORT) : "build/grade_paths_$grade_name.txt"}]
-foreach file [list $netlist $spef] {
+set inputs [expr {[info exists ::env(PATHS_DB)] ? [list $::env(PATHS_DB)] : [list $::env(PATHS_NETLIST) $::env(PATHS_SPEF)]}]
+foreach file $inputs {
   if {![file exists $file]} {
     puts "grade_paths: FAIL $file is missing"
     exit 1
@@ -15,14 +15,28 @@ foreach file [list $netlist $spef] {
 }
 
 # Load the slow corner
-foreach lib [concat [corner_libs SS] $macro_libs] {
-  read_liberty $lib
+if {[info exists ::env(PATHS_DB)]} {
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat [corner_libs SS] $macro_libs] {
+    read_liberty $lib
+  }
+  read_db $::env(PATHS_DB)
+  read_sdc constraints/${design}_func.sdc
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+} else {
+  foreach lib [concat [corner_libs SS] $macro_libs] {
+    read_liberty $lib
+  }
+  read_verilog $::env(PATHS_NETLIST)
+  link_design $design
+  read_spef $::env(PATHS_SPEF)
+  set ::clock_tree_built 1
+  read_sdc constraints/${design}_func.sdc
 }
-read_verilog $netlist
-link_design $design
-read_spef $spef
-set ::clock_tree_built 1
-read_sdc constraints/${design}_func.sdc
 puts [format "grade_paths: %s at %.0f ps, worst setup slack %.1f ps" $grade_name $clock_period [sta::worst_slack -max]]
 
 # Classes by start and end, the first that matches wins
@@ -58,8 +72,9 @@ proc point_name {pin} {
   return [regsub -all {\\?\[(\d+)\\?\]} $name {(\1)}]
 }
 
-# Collect the worst path into each failing endpoint
-set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 0.0]
+# Collect the worst path into each endpoint below the slack asked for, by default each failing one
+set slack_max [expr {[info exists ::env(PATHS_SLACK_MAX)] ? $::env(PATHS_SLACK_MAX) : 0.0}]
+set ends [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max $slack_max]
 set found {}
 foreach path_end $ends {
   set start [point_name [get_property $path_end startpoint]]
@@ -92,11 +107,12 @@ dict for {class values} $found {
 set rows [lsort -real -index 2 $rows]
 file mkdir [file dirname $report_file]
 set channel [open $report_file w]
-puts $channel [format "Failing func endpoints of %s at SS, %.0f ps: %d" $grade_name $clock_period [llength $ends]]
+puts $channel [format "Func endpoints of %s at SS, %.0f ps, below %.1f ps of slack: %d" $grade_name $clock_period \
+  $slack_max [llength $ends]]
 puts $channel [format "%-12s %6s %8s %6s  %s" class count worst depth "worst path"]
 foreach row $rows {
   lassign $row class count worst depth start end
   puts $channel [format "%-12s %6d %8.1f %6d  %s -> %s" $class $count $worst $depth $start $end]
 }
 close $channel
-puts "grade_paths: [llength $ends] failing endpoints in [llength $rows] classes, table in $report_file"
+puts "grade_paths: [llength $ends] endpoints below $slack_max ps in [llength $rows] classes, table in $report_file"

@@ -23,7 +23,7 @@ unit-fir-%:
 	sed 's/localparam int TAPS = [0-9]*;/localparam int TAPS = $*;/' rtl/field_mapper_pkg.sv > $(UNIT_BUILD)/fir_$*/field_mapper_pkg.sv
 	python3 $(UNIT_DIR)/datapath_vectors.py fir $(UNIT_BUILD)/fir_$*/vectors.txt --taps $* --seed $(UNIT_SEED)
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/fir_$*/obj --top-module datapath_fir_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_DIR)/datapath_fa_cell.sv $(UNIT_BUILD)/fir_$*/field_mapper_pkg.sv $(UNIT_FIR_SOURCES) \
+	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_BUILD)/fir_$*/field_mapper_pkg.sv $(UNIT_FIR_SOURCES) \
 	  $(UNIT_DIR)/datapath_fir_tb.sv > $(UNIT_BUILD)/fir_$*/build.log
 	$(UNIT_BUILD)/fir_$*/obj/Vdatapath_fir_tb +vectors=$(UNIT_BUILD)/fir_$*/vectors.txt +verilator+seed+$(UNIT_SEED) \
 	  | tee $(UNIT_BUILD)/fir_$*/run.log
@@ -35,7 +35,7 @@ unit-cordic:
 	@mkdir -p $(UNIT_BUILD)/cordic
 	python3 $(UNIT_DIR)/datapath_vectors.py cordic $(UNIT_BUILD)/cordic/vectors.bin --exhaustive
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/cordic/obj --top-module datapath_cordic_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_DIR)/datapath_fa_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/cordic_stage.sv rtl/cordic.sv \
+	  $(UNIT_DIR)/datapath_icg_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/cordic_stage.sv rtl/cordic.sv \
 	  $(UNIT_DIR)/datapath_cordic_tb.sv > $(UNIT_BUILD)/cordic/build.log
 	$(UNIT_BUILD)/cordic/obj/Vdatapath_cordic_tb +vectors=$(UNIT_BUILD)/cordic/vectors.bin +verilator+seed+$(UNIT_SEED) \
 	  | tee $(UNIT_BUILD)/cordic/run.log
@@ -47,7 +47,7 @@ unit-arccos:
 	@mkdir -p $(UNIT_BUILD)/arccos
 	python3 $(UNIT_DIR)/datapath_vectors.py arccos $(UNIT_BUILD)/arccos/vectors.txt --seed $(UNIT_SEED)
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/arccos/obj --top-module datapath_arccos_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_DIR)/datapath_fa_cell.sv sim/fakeram7_64x28.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/full_adder.sv \
+	  $(UNIT_DIR)/datapath_icg_cell.sv sim/fakeram7_64x28.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/full_adder.sv \
 	  rtl/carry_save_tree.sv rtl/sram_64x28.sv rtl/arccos_lane.sv $(UNIT_DIR)/datapath_arccos_tb.sv > $(UNIT_BUILD)/arccos/build.log
 	$(UNIT_BUILD)/arccos/obj/Vdatapath_arccos_tb +vectors=$(UNIT_BUILD)/arccos/vectors.txt \
 	  +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED) | tee $(UNIT_BUILD)/arccos/run.log
@@ -58,7 +58,7 @@ unit-unwrap:
 	@mkdir -p $(UNIT_BUILD)/unwrap
 	python3 $(UNIT_DIR)/datapath_vectors.py unwrap $(UNIT_BUILD)/unwrap/vectors.txt --seed $(UNIT_SEED)
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/unwrap/obj --top-module datapath_unwrap_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_DIR)/datapath_fa_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/unwrap.sv \
+	  $(UNIT_DIR)/datapath_icg_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/unwrap.sv \
 	  $(UNIT_DIR)/datapath_unwrap_tb.sv > $(UNIT_BUILD)/unwrap/build.log
 	$(UNIT_BUILD)/unwrap/obj/Vdatapath_unwrap_tb +vectors=$(UNIT_BUILD)/unwrap/vectors.txt +verilator+seed+$(UNIT_SEED) \
 	  | tee $(UNIT_BUILD)/unwrap/run.log
@@ -69,7 +69,7 @@ unit-arm:
 	@mkdir -p $(UNIT_BUILD)/arm
 	python3 $(UNIT_DIR)/datapath_vectors.py arm $(UNIT_BUILD)/arm/vectors.txt --seed $(UNIT_SEED)
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/arm/obj --top-module datapath_arm_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_DIR)/datapath_fa_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/full_adder.sv rtl/carry_save_tree.sv \
+	  $(UNIT_DIR)/datapath_icg_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/full_adder.sv rtl/carry_save_tree.sv \
 	  rtl/gain_product.sv rtl/arm_drive.sv $(UNIT_DIR)/datapath_arm_tb.sv > $(UNIT_BUILD)/arm/build.log
 	$(UNIT_BUILD)/arm/obj/Vdatapath_arm_tb +vectors=$(UNIT_BUILD)/arm/vectors.txt +verilator+seed+$(UNIT_SEED) \
 	  | tee $(UNIT_BUILD)/arm/run.log
@@ -85,7 +85,7 @@ unit-control-ring:
 	@echo "unit: ring node, crossing and run control"
 	@mkdir -p $(UNIT_BUILD)/control_ring
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/control_ring/obj --top-module control_ring_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_DIR)/datapath_fa_cell.sv $(UNIT_SRAM_MODELS) $(UNIT_DESIGN_FILES) \
+	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_SRAM_MODELS) $(UNIT_DESIGN_FILES) \
 	  $(UNIT_DIR)/control_ring_tb.sv > $(UNIT_BUILD)/control_ring/build.log
 	$(UNIT_BUILD)/control_ring/obj/Vcontrol_ring_tb +verilator+seed+$(UNIT_SEED) | tee $(UNIT_BUILD)/control_ring/run.log
 	@grep -q '^control_ring_tb PASS' $(UNIT_BUILD)/control_ring/run.log
@@ -94,7 +94,7 @@ unit-control-skid:
 	@echo "unit: skid buffer and symbol history"
 	@mkdir -p $(UNIT_BUILD)/control_skid
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/control_skid/obj --top-module control_skid_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_DIR)/datapath_fa_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/symbol_input.sv \
+	  $(UNIT_DIR)/datapath_icg_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/reset_sync.sv rtl/symbol_input.sv \
 	  $(UNIT_DIR)/control_skid_tb.sv > $(UNIT_BUILD)/control_skid/build.log
 	$(UNIT_BUILD)/control_skid/obj/Vcontrol_skid_tb +verilator+seed+$(UNIT_SEED) | tee $(UNIT_BUILD)/control_skid/run.log
 	@grep -q '^control_skid_tb PASS' $(UNIT_BUILD)/control_skid/run.log
