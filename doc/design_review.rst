@@ -259,3 +259,41 @@ changes while the beat is in the pipeline, and no SRAM reads the wrong address.
      - The plan's wording.
      - None needed (wording)
 
+
+Review of the speed grade changes
+---------------------------------
+
+The two RTL changes for the 1.2 GHz grade were read against the specification's arithmetic and the
+cases below. Neither changes a result, a latency or a port cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - No.
+     - Severity
+     - Case
+     - Finding
+     - Test or run
+   * - G1
+     - none
+     - Every carry-save tree's full adder, written as logic in place of the kit's ``FAx1`` cell,
+       with both outputs inverted as the cell's are.
+     - The same function as the cell, so each tree's polarity tracking is unchanged.
+     - Every unit bench and the top-level bench on RTL, gate simulation of both netlists, and
+       sign-off's equivalence of each netlist with the RTL
+   * - G2
+     - none
+     - The fold and rotation 0 as one sum: I or Q at -2048, Q at 0 with I negative, and Q at -2048
+       with I negative, where the folded Q is zero or positive and rotation 0 must count it as not
+       negative.
+     - X = 4 (|I| + |Q|) is at most 16,384 and fits 15 bits, Y after rotation 0 lies between
+       -8,192 and 8,188 and fits 14 bits, and the decision bit follows the folded Q's sign in
+       every case.
+     - CORDIC unit bench over all 16,777,216 input pairs
+   * - G3
+     - low
+     - Synthesis grows from 80,472 to about 97,000 cells and the placed area by about 13%.
+     - Within the size bar (1.5 times the specification's 100,000 cells). The higher placed
+       utilization (61% at 833 ps) is judged at global routing.
+     - Full passes of both grades

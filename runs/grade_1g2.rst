@@ -139,3 +139,64 @@ Plan
 Synthesis maps ``full_adder`` as gates when it is written as logic, and the cell count may rise by
 up to about 14,000 cells, within both grades' ceilings (100,000 and 162,000). Each change is judged
 by placement at 833 ps before any routing.
+
+Placement at 833 ps
+-------------------
+
+Each trial ran synthesis to placement with ``GRADE=1g2`` from the working tree and was judged on the
+placement report: WNS at SS with the scan flip-flops, clock gates, OCV and uncertainty in, and an
+ideal clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Cells at synthesis
+     - WNS before repair
+     - WNS placed
+     - TNS placed
+   * - ``place_1g2_released``
+     - as released
+     - 80,472
+     - -244.2 ps (TNS -97.2 ns)
+     - stopped
+     - stopped
+   * - ``place_1g2_gates``
+     - trees from gates
+     - 94,546
+     - -209.5 ps (TNS -6.9 ns)
+     - +19.9 ps
+     - 0
+
+On the released RTL the timing repair had not finished its first iteration after 40 minutes, with
+1,446 endpoints failing, and the run was stopped. With the trees built from gates, 205 endpoints
+failed before repair and none after it. The repair stops at its 20 ps margin. The same placement
+reported:
+
+.. code-block:: text
+
+   WNS at SS (ps)                       19.9
+   TNS at SS (ps)                       0.0
+   worst slack from dac_stall (ps)      68.5
+   worst slack from tap registers (ps)  129.4
+   worst hold slack at FF (ps)          -7.4
+   SLVT cells                           20444 (21.5%)
+   Design area 13919 um^2 61% utilization.
+
+``scripts/grade_paths.tcl`` on that database with ``PATHS_SLACK_MAX=40`` lists the endpoints within
+40 ps of failing. The symbol history's class is no longer among them, so the lanes keep one shared
+history register:
+
+.. code-block:: text
+
+   class         count    worst  depth  worst path
+   cordic_in        42     19.9     22  u_fir.g_lane(7).u_lane.out_i(1) -> g_lane(7).u_cordic.g_stage(0)...x_out(13)
+   cordic           39     22.9     20  g_lane(0).u_cordic.g_stage(1)...y_out(11) -> g_stage(2)...x_out(11)
+   drive_gain       23     28.2     18  u_config.gain_a(8) -> g_lane(6).u_drive.p12_carry_a(19)
+   drive_phase       5     28.3     18  u_unwrap.out_unwrapped(1) -> g_lane(0).u_drive.p12_carry_a(18)
+
+The CORDIC's first stage leads, so its fold and first rotation became one sum of the ones'
+complements for each output (commit 6888aee). The CORDIC unit bench passes over all 16,777,216
+input pairs. Synthesis at 833 ps then gave 97,151 cells, the CORDIC lanes growing from 21,628 to
+24,208. Both grades' full passes start from that commit, and each is judged at its placement first.
