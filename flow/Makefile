@@ -200,7 +200,8 @@ $(VIEW_DIR)/$(DESIGN)_%.sdc: $(VIEW_DIR)/$(DESIGN).spef
 	  || { tail -20 $(BUILD_DIR)/logs/8_views_$*.log; exit 1; }
 
 # Hand-off views read back as the level above would: the abstract and slow view placed and timed as a macro, the
-# netlist, parasitics and constraints in a fresh STA session at SS, and the pins against the pin order and the GDS
+# netlist, parasitics and constraints in a fresh STA session at SS, the slow view's port slacks against the flat
+# ones with the budgets outside the block, and the pins against the pin order and the GDS
 READ_BACK_DIR = build/read_back
 STA ?= sta
 
@@ -216,6 +217,15 @@ read-back: $(VIEW_FILES) $(BUILD_DIR)/7_final.gds
 	  grep -q 'READ BACK STA DONE' $(READ_BACK_DIR)/sta_$$mode.log || failed="$$failed sta_$$mode"; \
 	  grep -E '^(read_back_sta|READ BACK)' $(READ_BACK_DIR)/sta_$$mode.log; \
 	done; \
+	rm -f $(READ_BACK_DIR)/ports_flat_*; \
+	VIEW_DIR=$(VIEW_DIR) READ_BACK_DIR=$(READ_BACK_DIR) READ_BACK_ROLE=flat $(STA) -no_init -no_splash \
+	  -threads $(NUM_THREADS) -exit scripts/read_back_ports.tcl > $(READ_BACK_DIR)/ports_flat.log 2>&1 \
+	  || failed="$$failed ports_flat"; \
+	grep -E '^(read_back_ports|READ BACK)' $(READ_BACK_DIR)/ports_flat.log; \
+	VIEW_DIR=$(VIEW_DIR) READ_BACK_DIR=$(READ_BACK_DIR) READ_BACK_ROLE=top $(STA) -no_init -no_splash -exit \
+	  scripts/read_back_ports.tcl > $(READ_BACK_DIR)/ports_top.log 2>&1 || failed="$$failed ports"; \
+	grep -q 'READ BACK PORTS PASS' $(READ_BACK_DIR)/ports_top.log || failed="$$failed ports"; \
+	grep -E '^(read_back_ports|READ BACK)' $(READ_BACK_DIR)/ports_top.log; \
 	$(PYTHON_EXE) scripts/read_back_pins.py $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN)_pin_order.cfg \
 	  $(BUILD_DIR)/7_final.gds $(DESIGN) || failed="$$failed pins"; \
 	if [ -n "$$failed" ]; then echo "READ BACK FAIL:$$failed"; exit 1; fi; \

@@ -99,7 +99,11 @@ puts "read_back_macro: Liberty cell $design, [expr {$lef_pins - [llength $missin
 if {[llength $missing]} {
   fail "the Liberty cell lacks [llength $missing] pins of the abstract: [join [lrange $missing 0 9] {, }]"
 }
+# Propagate the clock, so that paths count from the clk pin as the view's arcs do
+# With an ideal clock OpenSTA moves the block's registers back to the ideal edge, taking the view's min clock-tree
+# path off every capture and its max off every launch, and the slack then differs from the arcs by those paths.
 create_clock -name clk -period $clock_period [get_ports clk]
+set_propagated_clock [get_clocks clk]
 set_input_delay 0 -clock clk [delete_from_list [all_inputs] [get_ports clk]]
 set_output_delay 0 -clock clk [all_outputs]
 foreach {label side} {"inputs into the block" -from "block to the outputs" -to} {
@@ -110,7 +114,7 @@ foreach {label side} {"inputs into the block" -from "block to the outputs" -to} 
     continue
   }
   set path [lindex $paths 0]
-  puts [format "read_back_macro: worst path %s, %s to %s, slack %.1f ps with no delay outside the block" $label \
+  puts [format "read_back_macro: worst path %s, %s to %s, slack %.1f ps with no delay outside the block, from the clk pin" $label \
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] [get_property $path slack]]
 }
 puts [expr {$failures ? "READ BACK MACRO FAIL ($failures items)" : "READ BACK MACRO PASS"}]
