@@ -183,7 +183,7 @@ $(BUILD_DIR)/7_final.gds: $(BUILD_DIR)/7_final.def
 	  || { tail -20 $(BUILD_DIR)/logs/7_gds.log; rm -f $@; exit 1; }
 	@if grep -q -E 'ERROR|WARNING.*(via|VIA)' $(BUILD_DIR)/logs/7_gds.log; then grep -E 'ERROR|WARNING' $(BUILD_DIR)/logs/7_gds.log | head; rm -f $@; exit 1; fi
 
-# Hand-off views, each timing view in a session of its own with its one corner loaded
+# Hand-off views, each timing view in sessions of its own with its one corner loaded
 $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef $(VIEW_DIR)/$(DESIGN)_pin_order.cfg &: \
     $(BUILD_DIR)/views.stamp
 	@echo "Abstract, netlist, parasitics and pin order of $(DESIGN)"
@@ -191,6 +191,8 @@ $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef $(V
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN).spef
 	@echo "Liberty of $(DESIGN) at $*"
+	VIEW_CORNER=$* VIEW_STEP=delays $(OPENROAD_RUN) flow/$(DESIGN)/views.tcl > $(BUILD_DIR)/logs/8_views_$*_delays.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/8_views_$*_delays.log; exit 1; }
 	VIEW_CORNER=$* $(OPENROAD_RUN) flow/$(DESIGN)/views.tcl > $(BUILD_DIR)/logs/8_views_$*.log 2>&1 \
 	  || { tail -20 $(BUILD_DIR)/logs/8_views_$*.log; exit 1; }
 
