@@ -26,7 +26,7 @@ Views
      - outline, signal pins on their edges, supply pins on M9, obstructions on M1 to M9
    * - timing
      - ``field_mapper_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one view per corner, each written in a session with only that corner loaded
+     - one view per corner, each written in sessions with only that corner loaded
    * - netlist
      - ``field_mapper.v``
      - the scan-inserted netlist of the final database
@@ -40,9 +40,13 @@ Views
      - ``field_mapper_pin_order.cfg``
      - every signal pin by edge, in order along the edge
 
-The timing views are written from constraints without a driving cell on the inputs, because the
-level above adds its own driver. The SRAM macros have only a typical timing view, so every figure
-that passes through them is an estimate.
+The timing views are written from constraints without a driving cell on the inputs or a load on the
+outputs, because the level above adds its own driver and load. Each view's arcs count from the
+``clk`` pin with the clock propagated through the block's tree, so the block's insertion is already
+inside every setup, hold and clock-to-output arc. The arcs also carry the block's own 5% on-chip
+variation (10% on the SRAMs), so when you time the level above from these views, leave the
+block's instance out of your derates. The SRAM macros
+have only a typical timing view, so every figure that passes through them is an estimate.
 
 Outline and pins
 ----------------
@@ -79,10 +83,13 @@ Clocks
 ------
 
 ``clk`` enters at the southwest corner and reaches every register, clock gate and SRAM through a
-trunk of large buffers, placed by script, and a balanced tree below it. Balance the gearbox flops
-fed from the same root to the insertion delays in the table below. The figures come from the
-closure pass (run ``signoff_closure``, commit 075700c) on the routed database with extracted parasitics and
-without on-chip variation, measured at the register and SRAM clock pins.
+trunk of large buffers, placed by script, and a balanced tree below it. Treat the block's ``clk``
+pin as a clock sink whose registers lie one insertion behind it. Balance the gearbox flops fed from
+the same root to the block pin's arrival plus the block's mean insertion, never to the pin itself,
+because the port budgets count from the mean clock arrival at the block's registers. The table
+below comes from the closure pass (run ``signoff_closure``, commit 075700c) on the routed database
+with extracted parasitics and without on-chip variation, measured at the register and SRAM clock
+pins.
 
 .. list-table::
    :header-rows: 1
@@ -103,6 +110,46 @@ without on-chip variation, measured at the register and SRAM clock pins.
      - 190.9 ps
      - 167.2 ps
      - 23.7 ps
+
+Each Liberty view gives the ``clk`` pin a min and a max clock-tree path: the earliest and the
+latest clock arrival at the block's registers, clock gates and SRAMs, counted from the pin, with
+the block's on-chip variation (early for min, late for max). The views of the release database,
+rebuilt for the run record "Views read back by their numbers", give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Min clock-tree path, rise
+     - Max clock-tree path, rise
+   * - SS
+     - 204.9 ps
+     - 283.7 ps
+   * - TT
+     - 167.4 ps
+     - 226.1 ps
+   * - FF
+     - 147.5 ps
+     - 195.9 ps
+
+The port budgets count from the register nearest the mean clock arrival. At SS its clock arrives
+229.2 ps (early) and 269.0 ps (late) after the pin, and the mean over every register is 249.1 ps.
+Balance the gearbox flops to the pin's arrival plus 249.1 ps at SS, so that the pin is reached
+249.1 ps before them. The means at TT and FF were not measured. A top timed this way from the SS
+view gave the flat slack of ``dac_stall`` (+20.6 ps, an estimate, since the path ends on an SRAM),
+``sym_ready`` (+234.1 ps) and ``dac_data[80]`` (+370.0 ps) within 2.1 ps, as the run record
+"Views read back by their numbers" shows, and ``make read-back`` checks this on every build.
+
+Don't balance to either clock-tree path. A tree builder that takes the max path as the block's
+insertion (OpenROAD's takes the mean of its rise and fall values, 296.1 ps at SS) puts the gearbox
+flops 47 ps later than the budgets assume, which takes that much from the ``dac_stall`` path and
+gives it to the DAC bus. This was read from the views and OpenROAD's source, and not run at a top.
+
+Before your tree is built, note that OpenSTA places the block's registers on an ideal clock's
+edge. It takes the view's min clock-tree path off every capture in the block and the max path off
+every launch, so the insertion is counted not at all. With the budgets against an ideal clock, the
+SS view read 58.6 ps optimistic on ``dac_stall`` and 23.6 ps on ``sym_ready`` and ``dac_data[80]``.
+With a propagated clock the insertion is counted once, inside the view's arcs.
 
 ``ring_clk`` is asynchronous to ``clk``. Only the ring node and the ring side of the crossing use
 it.
