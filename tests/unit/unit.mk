@@ -5,11 +5,11 @@ UNIT_BUILD := build/unit
 UNIT_VERILATOR := verilator --binary --timing -O2 -j 1 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique
 UNIT_SEED ?= 1
 
-.PHONY: unit unit-datapath unit-fir unit-cordic unit-arccos unit-unwrap unit-arm unit-control unit-control-ring unit-control-skid
+.PHONY: unit unit-datapath unit-fir unit-cordic unit-arccos unit-unwrap unit-arm unit-product unit-product-bad unit-control unit-control-ring unit-control-skid
 
 unit: unit-datapath unit-control
 
-unit-datapath: unit-fir unit-cordic unit-arccos unit-unwrap unit-arm
+unit-datapath: unit-fir unit-cordic unit-arccos unit-unwrap unit-arm unit-product
 
 # FIR at the ends and the middle of the tap range, each with its own copy of the package
 UNIT_FIR_TAPS := 24 25 31 32 33 40
@@ -74,6 +74,35 @@ unit-arm:
 	$(UNIT_BUILD)/arm/obj/Vdatapath_arm_tb +vectors=$(UNIT_BUILD)/arm/vectors.txt +verilator+seed+$(UNIT_SEED) \
 	  | tee $(UNIT_BUILD)/arm/run.log
 	@grep -q '^PASS' $(UNIT_BUILD)/arm/run.log
+
+# Gain products of both arms, their two rows' total against the exact product
+UNIT_PRODUCT_SOURCES := rtl/field_mapper_pkg.sv rtl/full_adder.sv rtl/carry_save_tree.sv rtl/gain_product.sv
+
+unit-product: unit-product-0 unit-product-1
+
+unit-product-%:
+	@echo "unit: gain product, SUBTRACT $*"
+	@mkdir -p $(UNIT_BUILD)/product_$*
+	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/product_$*/obj --top-module datapath_product_tb -GSUBTRACT=$* \
+	  $(UNIT_PRODUCT_SOURCES) $(UNIT_DIR)/datapath_product_tb.sv > $(UNIT_BUILD)/product_$*/build.log
+	$(UNIT_BUILD)/product_$*/obj/Vdatapath_product_tb +verilator+seed+$(UNIT_SEED) | tee $(UNIT_BUILD)/product_$*/run.log
+	@grep -q '^PASS' $(UNIT_BUILD)/product_$*/run.log
+
+# Show the product bench failing on the two low-column mutants that the top-level bench misses
+# The first inverts an input of sum bit 4 at level 4 of arm B's tree, the second holds one of sum bit 2 at level 2
+# of arm A's tree at 1.
+unit-product-bad:
+	@for fault in "4 4 (!true_a) 1" "2 2 1'b1 0"; do \
+	  set -- $$fault; dir=$(UNIT_BUILD)/product_bad_$$1; mkdir -p $$dir; \
+	  sed -e "s/assign sum_row\[i\] = SUM_LIVE\[i\] ? (true_a ^ true_b/assign sum_row[i] = SUM_LIVE[i] ? (((l == $$1 \&\& c == 0 \&\& i == $$2) ? FAULT_TERM : true_a) ^ true_b/" \
+	    -e "s/FAULT_TERM/$$3/" rtl/carry_save_tree.sv > $$dir/carry_save_tree.sv; \
+	  cmp -s rtl/carry_save_tree.sv $$dir/carry_save_tree.sv && { echo "unit-product-bad: the fault was not planted"; exit 1; }; \
+	  $(UNIT_VERILATOR) --Mdir $$dir/obj --top-module datapath_product_tb -GSUBTRACT=$$4 rtl/field_mapper_pkg.sv \
+	    rtl/full_adder.sv $$dir/carry_save_tree.sv rtl/gain_product.sv $(UNIT_DIR)/datapath_product_tb.sv > $$dir/build.log || exit 1; \
+	  $$dir/obj/Vdatapath_product_tb +vectors=1000 > $$dir/run.log; \
+	  if grep -q '^PASS' $$dir/run.log; then echo "unit-product-bad: fault at level $$1 bit $$2 passed"; exit 1; fi; \
+	  echo "unit-product-bad: fault at level $$1 bit $$2 failed as it must: $$(grep '^FAIL product: [0-9]' $$dir/run.log)"; \
+	done
 
 # Control: ring node, crossing, run control and tap load on the whole design; skid buffer alone
 UNIT_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
