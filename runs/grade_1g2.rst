@@ -200,3 +200,47 @@ The CORDIC's first stage leads, so its fold and first rotation became one sum of
 complements for each output (commit 6888aee). The CORDIC unit bench passes over all 16,777,216
 input pairs. Synthesis at 833 ps then gave 97,151 cells, the CORDIC lanes growing from 21,628 to
 24,208. Both grades' full passes start from that commit, and each is judged at its placement first.
+
+Both grades' full passes (``make signoff`` and ``make signoff GRADE=1g2`` side by side in one clean
+clone of commit 6888aee, at eight and six threads) were judged at their placements before routing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cells at synthesis
+     - WNS before repair
+     - WNS placed
+     - From ``dac_stall``
+     - From the tap registers
+     - SLVT
+   * - ``place_1g2_fold`` (833 ps)
+     - 97,151
+     - -108.1 ps (TNS -3.75 ns)
+     - +17.0 ps, TNS 0
+     - +23.6 ps
+     - +105.3 ps
+     - 21.0%
+   * - ``place_base_fold`` (889 ps)
+     - 97,151
+     - -52.1 ps (TNS -0.35 ns)
+     - +23.7 ps, TNS 0
+     - +24.1 ps
+     - +161.3 ps
+     - 20.4%
+
+The fold change halved the 833 ps placement's slack before repair against ``place_1g2_gates``
+(-209.5 to -108.1 ps, TNS -6.9 to -3.75 ns). After repair both placements stop near the repair's
+20 ps margin, which hides the rest of the gain. The endpoints within 40 ps of failing at 833 ps:
+
+.. code-block:: text
+
+   class         count    worst  depth  worst path
+   cordic           24     17.0     20  g_lane(7)...g_stage(0).g_fold...x_out(7) -> g_stage(1).g_rotate...x_out(14)
+   cordic_in        36     21.2     19  u_fir.g_lane(6).u_lane.out_i(6) -> g_lane(6)...g_stage(0).g_fold...y_out(13)
+   drive_gain       44     22.1     19  u_config.bias_b(6) -> g_lane(7).u_drive.out_codes(15)
+   stall             7     23.6     16  dac_stall -> g_lane(0).u_arccos.u_sram.u_macro
+   other             2     25.7     16  g_lane(5).u_cordic.out_phase(2) -> u_unwrap.p9_prefix(27)
+   drive_phase       1     36.8     17  u_unwrap.out_unwrapped(0) -> g_lane(0).u_drive.p12_sum_b(10)
+
+Both were above zero, so both passes went on to routing.

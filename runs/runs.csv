@@ -57,3 +57,5 @@ release_1_0,sign-off --release,24,3.9,0.0,9.9,0,0,12172,release_1_0.rst
 paths_release_1g2,STA of the release database at 833 ps,24,-52.1,-7482.0,9.9,,,,grade_1g2.rst
 place_1g2_released,placement at 833 ps (released RTL),24,,,,,,,grade_1g2.rst
 place_1g2_gates,placement at 833 ps (trees from gates),24,19.9,0.0,-7.4,,,13919,grade_1g2.rst
+place_1g2_fold,placement at 833 ps (gates and fold),24,17.0,0.0,-9.0,,,14168,grade_1g2.rst
+place_base_fold,placement at 889 ps (gates and fold),24,23.7,0.0,-9.0,,,14164,grade_1g2.rst
