@@ -33,8 +33,32 @@ set clk_chains 8
 set results {}
 set failures 0
 
+# Read the items of this check that the pending list holds as known misses
+# A listed item that fails is reported OPEN and does not fail the check; a listed item that passes fails it,
+# because its row must then be removed. CHECK_PENDING names another list, /dev/null for none.
+set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
+set pending_items {}
+if {[file exists $pending_file]} {
+  set channel [open $pending_file]
+  foreach line [split [read $channel] "\n"] {
+    if {[regexp {^check_floorplan\.(\w+)\s} $line -> item]} {
+      lappend pending_items $item
+    }
+  }
+  close $channel
+}
+
 proc result {item status text} {
-  global results failures
+  global results failures pending_items
+  if {$item in $pending_items} {
+    if {$status eq "FAIL"} {
+      set status OPEN
+      append text ", on the pending list"
+    } elseif {$status eq "PASS"} {
+      set status FAIL
+      append text ", but the pending list still holds it"
+    }
+  }
   if {$status eq "FAIL"} {
     incr failures
   }

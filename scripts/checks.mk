@@ -41,14 +41,14 @@ xstate-bad: $(XSTATE_NETLIST)
 check-floorplan: $(call built,CHECK_DB)
 	CHECK_DB=$(CHECK_DB) CHECK_REPORT_DIR=$(CHECK_REPORT_DIR) $(CHECK_OPENROAD) scripts/check_floorplan.tcl
 
-# Show the floorplan check failing on a database and settings with a fault for every item
+# Show the floorplan check failing on a database and settings with a fault for every item, with no item pending
 FLOORPLAN_ITEMS = die settings utilization macro_core macro_grid macro_orientation macro_arrangement keepout rows \
   pin_sides pin_order routing_layers scan_flops scan_chains
 
 check-floorplan-bad: $(call built,CHECK_DB)
 	@mkdir -p $(CHECK_BUILD)/floorplan_bad
 	FAULT_DIR=$(CHECK_BUILD)/floorplan_bad CHECK_DB=$(CHECK_DB) $(CHECK_OPENROAD) scripts/floorplan_faults.tcl
-	@if CHECK_DB=$(CHECK_BUILD)/floorplan_bad/4_place.odb CHECK_FLOORPLAN_DB=$(CHECK_BUILD)/floorplan_bad/4_place.odb \
+	@if CHECK_PENDING=/dev/null CHECK_DB=$(CHECK_BUILD)/floorplan_bad/4_place.odb CHECK_FLOORPLAN_DB=$(CHECK_BUILD)/floorplan_bad/4_place.odb \
 	  CHECK_REPORT_DIR=$(CHECK_BUILD)/floorplan_bad CHECK_FLOW_DIR=$(CHECK_BUILD)/floorplan_bad/flow $(CHECK_OPENROAD) scripts/check_floorplan.tcl \
 	  > $(CHECK_BUILD)/floorplan_bad/check.log 2>&1; then \
 	  cat $(CHECK_BUILD)/floorplan_bad/check.log; echo "check-floorplan-bad: the faults passed"; exit 1; fi
