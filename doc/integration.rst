@@ -86,10 +86,10 @@ Clocks
 trunk of large buffers, placed by script, and a balanced tree below it. Treat the block's ``clk``
 pin as a clock sink whose registers lie one insertion behind it. Balance the gearbox flops fed from
 the same root to the block pin's arrival plus the block's mean insertion, never to the pin itself,
-because the port budgets count from the mean clock arrival at the block's registers. The table
-below comes from the closure pass (run ``signoff_closure``, commit 075700c) on the routed database
-with extracted parasitics and without on-chip variation, measured at the register and SRAM clock
-pins.
+because the port budgets count from the mean clock arrival at the block's registers. The figures
+in this section are the 1.125 GHz grade's, from its release 1.1 pass (run ``pass_base_1_1``, commit
+6888aee). The 1.2 GHz grade's follow from its own pass. The table gives the routed database with
+extracted parasitics and without on-chip variation, measured at the register and SRAM clock pins.
 
 .. list-table::
    :header-rows: 1
@@ -99,22 +99,21 @@ pins.
      - Earliest register
      - Skew
    * - SS
-     - 277.7 ps
-     - 234.1 ps
-     - 43.6 ps
+     - 281.4 ps
+     - 238.4 ps
+     - 42.9 ps
    * - TT
-     - 220.9 ps
-     - 190.5 ps
-     - 30.4 ps
+     - 226.1 ps
+     - 194.4 ps
+     - 31.7 ps
    * - FF
-     - 190.9 ps
-     - 167.2 ps
-     - 23.7 ps
+     - 196.9 ps
+     - 171.7 ps
+     - 25.2 ps
 
 Each Liberty view gives the ``clk`` pin a min and a max clock-tree path: the earliest and the
 latest clock arrival at the block's registers, clock gates and SRAMs, counted from the pin, with
-the block's on-chip variation (early for min, late for max). The views of the release database,
-rebuilt for the run record "Views read back by their numbers", give:
+the block's on-chip variation (early for min, late for max). The grade's views give:
 
 .. list-table::
    :header-rows: 1
@@ -123,32 +122,35 @@ rebuilt for the run record "Views read back by their numbers", give:
      - Min clock-tree path, rise
      - Max clock-tree path, rise
    * - SS
-     - 204.9 ps
-     - 283.7 ps
+     - 208.1 ps
+     - 287.5 ps
    * - TT
-     - 167.4 ps
-     - 226.1 ps
+     - 170.7 ps
+     - 231.6 ps
    * - FF
-     - 147.5 ps
-     - 195.9 ps
+     - 151.6 ps
+     - 202.2 ps
 
-The port budgets count from the register nearest the mean clock arrival. At SS its clock arrives
-229.2 ps (early) and 269.0 ps (late) after the pin, and the mean over every register is 249.1 ps.
-Balance the gearbox flops to the pin's arrival plus 249.1 ps at SS, so that the pin is reached
-249.1 ps before them. The means at TT and FF were not measured. A top timed this way from the SS
-view gave the flat slack of ``dac_stall`` (+20.6 ps, an estimate, since the path ends on an SRAM),
-``sym_ready`` (+234.1 ps) and ``dac_data[80]`` (+370.0 ps) within 2.1 ps, as the run record
-"Views read back by their numbers" shows, and ``make read-back`` checks this on every build.
+The port budgets count from the mean clock arrival over every register: 250.5 ps at SS, 203.2 ps at
+TT and 178.9 ps at FF (sign-off's figures). The register nearest that mean, whose arrival the
+read-back uses, sees its clock 229.5 ps (early) and 271.5 ps (late) after the pin at SS. Balance the
+gearbox flops to the pin's arrival plus the mean, 250.5 ps at SS, so that the pin is reached that
+much before them. A top timed this way from the SS view gave the flat slack of ``dac_stall``
+(+15.2 ps flat, +17.2 ps at the top, an estimate, since the path ends on an SRAM), ``sym_ready``
+(+245.2 and +246.6 ps) and ``dac_data[16]``, the worst DAC bit (+353.1 and +354.8 ps), and
+``make read-back`` checks this agreement, within 5 ps, on every build. The run record "Views read
+back by their numbers" gives the cause and the method.
 
 Don't balance to either clock-tree path. A tree builder that takes the max path as the block's
-insertion (OpenROAD's takes the mean of its rise and fall values, 296.1 ps at SS) puts the gearbox
-flops 47 ps later than the budgets assume, which takes that much from the ``dac_stall`` path and
+insertion (OpenROAD's takes the mean of its rise and fall values, 300.3 ps at SS) puts the gearbox
+flops 50 ps later than the budgets assume, which takes that much from the ``dac_stall`` path and
 gives it to the DAC bus. This was read from the views and OpenROAD's source, and not run at a top.
 
 Before your tree is built, note that OpenSTA places the block's registers on an ideal clock's
 edge. It takes the view's min clock-tree path off every capture in the block and the max path off
 every launch, so the insertion is counted not at all. With the budgets against an ideal clock, the
-SS view read 58.6 ps optimistic on ``dac_stall`` and 23.6 ps on ``sym_ready`` and ``dac_data[80]``.
+release database's SS view read 58.6 ps optimistic on ``dac_stall`` and 23.6 ps on ``sym_ready``
+and ``dac_data[80]``.
 With a propagated clock the insertion is counted once, inside the view's arcs.
 
 ``ring_clk`` is asynchronous to ``clk``. Only the ring node and the ring side of the crossing use
@@ -259,7 +261,7 @@ The specification limits the static IR drop to 3% of each rail, taking each ``fa
 1.0 mW and the ``fakeram7_256x32`` at 1.5 mW. Fed on all its M9 straps, the block's own drop is
 1.63% on VDD and 1.51% on VSS (an estimate, since the SRAMs' power comes from their typical
 views). The drop of the level above adds to it, so the chip's grid and bumps must stay within
-1.37% on VDD and 1.49% on VSS up to the block's straps. The block draws 47.5 mW at TT on
+1.37% on VDD and 1.49% on VSS up to the block's straps. The block draws 47.3 mW at TT on
 the sustained workload, of which 37.9 mW in the nine SRAMs.
 
 SRAM views

@@ -264,3 +264,38 @@ The floorplan check now reads that list: a listed item that fails is reported ``
 fail the check, and a listed item that passes fails it, as it did on the release database (52.25%,
 "but the pending list still holds it"). ``make check-floorplan-bad`` reads no pending list, so every
 planted fault still fails.
+
+Full passes
+-----------
+
+The 1.125 GHz pass ran through every stage of ``make signoff`` from the clean clone of commit
+6888aee (run ``pass_base_1_1``). Its ECO's ``func`` round had nothing to repair:
+
+.. code-block:: text
+
+   ECO func on the routed database: setup at SS 8.2 ps (TNS 0.0 ps), hold at SS 30.0 ps, hold at FF 8.6 ps
+   ECO shift on the routed database: setup at SS 591.4 ps (TNS 0.0 ps), hold at SS 30.0 ps, hold at FF 5.8 ps
+   SCAN SHIFT PASS
+   XSTATE PASS
+   ROUTED CHECKS FAIL: check-floorplan
+
+The routed checks' only failure was the starting utilization, which the later floorplan check
+reports as open from the pending list. The make's own sign-off run was stopped once the
+``--record`` run on the same database had started, to leave the cores to the 1.2 GHz pass, and
+the sign-off verdicts below come from the ``--record`` and ``--release`` runs on that database.
+
+The 1.2 GHz pass (run ``pass_1g2_1_1``) reached global routing with one endpoint 3.0 ps short, within
+the route gate's 5% of the period, and no overflow:
+
+.. code-block:: text
+
+   WNS at SS (ps)                       -3.0
+   TNS at SS (ps)                       -3.0
+   worst hold slack at SS (ps)          30.7
+   worst hold slack at FF (ps)          10.1
+
+Its detailed routing was stopped 57 minutes in, by mistake, together with the base pass's sign-off
+run, whose process group it shared. It was started again from its global-routing database, in a
+clean clone of commit 11bfbac, whose stage inputs equal those of 6888aee (the later commits change
+the views, the checks, tests and documents), so only detailed routing and the stages after it run
+again.

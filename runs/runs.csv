@@ -59,3 +59,6 @@ place_1g2_released,placement at 833 ps (released RTL),24,,,,,,,grade_1g2.rst
 place_1g2_gates,placement at 833 ps (trees from gates),24,19.9,0.0,-7.4,,,13919,grade_1g2.rst
 place_1g2_fold,placement at 833 ps (gates and fold),24,17.0,0.0,-9.0,,,14168,grade_1g2.rst
 place_base_fold,placement at 889 ps (gates and fold),24,23.7,0.0,-9.0,,,14164,grade_1g2.rst
+grt_1g2_1_1,global route at 833 ps,24,-3.0,-3.0,10.1,0,,,grade_1g2.rst
+pass_base_1_1,sign-off (both modes),24,8.2,0.0,8.6,0,0,13934,release_1_1.rst
+release_1_1_base,sign-off --release,24,8.2,0.0,8.6,0,0,13934,release_1_1.rst

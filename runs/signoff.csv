@@ -2,16 +2,16 @@ name,figure,value
 field_mapper,bench_samples_per_cycle,8
 field_mapper,bench_traffic_end_ns,26493
 field_mapper,bench_traffic_start_ns,24818
-field_mapper,cell_area_um2,12172
+field_mapper,cell_area_um2,13933.8
 field_mapper,core_area_um2,23003.7
 field_mapper,die_area_um2,24361.4
-field_mapper,excepted_endpoints,1020
+field_mapper,excepted_endpoints,1026
 field_mapper,exceptions,14
-field_mapper,hold_slack_ns,0.009859
+field_mapper,hold_slack_ns,0.006148
 field_mapper,max_delays_ns,0.889
 field_mapper,period_ns,0.889
-field_mapper,power_mw,47.5162
-field_mapper,setup_slack_ns,0.003915
-field_mapper,synth_cells,80463
-field_mapper,timed_endpoints,32040
-field_mapper,wire_length_um,427581
+field_mapper,power_mw,47.3367
+field_mapper,setup_slack_ns,0.008157
+field_mapper,synth_cells,97142
+field_mapper,timed_endpoints,31936
+field_mapper,wire_length_um,514443

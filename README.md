@@ -6,80 +6,101 @@ It takes four PAM4 symbols a cycle from the framer, predistorts them for chromat
 dual-drive Mach-Zehnder modulator with two 8-bit codes a sample: eight samples a cycle at
 1.125 GHz, which is 9 GS/s, 4.5 GBd and 9 Gb/s. It is a flat ASAP7 macro with nine SRAMs (one
 256x32 tap memory and eight 64x28 arccos tables), configured over a byte-wide ring on its own
-100 MHz clock.
+100 MHz clock. A second speed grade runs the same block at 1.2 GHz.
 
-![Routed layout](doc/layout_routed.png)
+| 1.125 GHz grade, routed | 1.2 GHz grade, placed |
+|---|---|
+| ![Routed layout, 1.125 GHz](doc/layout_routed.png) | ![Placed layout, 1.2 GHz](runs/field_mapper_1g2_placed.png) |
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of the block. Every figure below comes from one run, `make signoff` from a
-clean clone of commit 075700c at eight threads (run `signoff_closure` in `runs/runs.csv`, closure
-record and release record). `signoff run --record` on its final database renewed
-`runs/signoff.csv`, the make's own sign-off run then gave `SIGNOFF PASS field_mapper: 28 passed`
-with the record compared, its own checks passed, and `signoff run --release` on the same database
-gave `SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`. Figures that pass through the SRAMs rest on their
-typical-only timing views and are estimates.
+Release 1.1 adds a 1.2 GHz speed grade, `field_mapper_1g2`: the same RTL top, ports, pin order,
+outline and 13-cycle latency, signed off at 833 ps at the same corners, derates and uncertainties.
+`make signoff` builds the 1.125 GHz grade as before, and `make signoff GRADE=1g2` builds the faster
+grade in `build/field_mapper_1g2/`. Both grades come from one RTL, and the constraints of both read
+the period and the port budgets from the grade's limits file in `signoff/`.
 
-The outline was fixed at RTL freeze: the die is 191.16 um wide and 127.44 um high (24,361.4 um2),
-and the core 186.84 by 123.12 um (23,003.7 um2). The RTL changed after freeze only with a reason
-from a report or a review (closure record).
+The faster grade needed about 56 ps from the released block's worst paths (grade record). Two RTL
+changes provide it, each named by the path class that it serves:
+
+- The carry-save trees of the FIR, the arccos interpolation and the arm products are built from
+  gates in place of the kit's `FAx1` cell, which took 65 to 126 ps a level at SS. This serves the
+  symbol history's broadcast into the FIR, the FIR's final tree and rounding, the tap pair sums, the
+  arccos interpolation and the arm products.
+- The CORDIC's quadrant fold and first rotation form X and Y as single sums of the ones' complements,
+  which removes one carry chain from the FIR output into the CORDIC's first stage.
+
+The 1.125 GHz grade is signed off. Its figures come from `make signoff` from a clean clone of
+commit 6888aee at eight threads (run `pass_base_1_1`). `signoff run --record` on its final
+database renewed `runs/signoff.csv`, and `signoff run --release` on the same database gave
+`SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
+with the record compared. The 1.2 GHz grade is not signed off: its pass from the same commit
+reached detailed routing, and its column gives the placed and globally routed figures. Figures that
+pass through the SRAMs rest on their typical-only timing views and are estimates. The release
+record gives every figure and what was not run.
 
 ## Targets and results
 
-| Target | Specification | Result |
-|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps, slack >= 0 | setup +3.9 ps in `func` (TT +152.5, FF +219.3), on the symbol history's broadcast to the FIR |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +27.4, +15.7 and +9.9 ps; `shift` +27.4, +15.7 and +10.3 ps (shift setup +623.7 ps) |
-| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +19.9 ps (into an arccos SRAM address, estimate) |
-| Worst setup slack from the tap registers, routed, SS | >= 0 | +41.2 ps |
-| Worst setup slack into any SRAM pin, routed, SS | reported | +19.9 ps (estimate) |
-| Clock insertion delay, every corner | at most 350 ps | 277.7, 220.9 and 190.9 ps at SS, TT and FF |
-| Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 43.6, 30.4 and 23.7 ps at SS, TT and FF (71.2, 52.5 and 42.0 ps with the clock gates' own pins) |
-| SLVT share | at most 32% of cells | 19.3% (17,887 of 92,603 cells) |
-| Outline | 3:2, long side north, 53% starting utilization, fixed at freeze | 191.16 x 127.44 um die, 52.25% at the floorplan, 57.8% routed |
-| Pin sides and order | DAC bus and stall north, symbols south, ring and scan west, clock southwest | as specified, in the order of `flow/field_mapper/pin_order.cfg` |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, the grid's mesh on M8 and M9, no router violation |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) on VDD, 1.51% (10.6 mV) on VSS (estimate) |
-| DRC | no class of error beyond a stock block's | no marker outside the 19 rules that stock blocks break too (52 of the 260 windows) |
-| LVS | every pin on its net | pass, 0 of 98,847 nets open |
-| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 934, 929 and 88 flops, every chain shifts |
-| Samples a cycle, no stall | 8 | 8.000 (bench workload run) |
-| Random-stall run against the model | no sample lost or repeated | 3,000 beats (24,000 samples) over 70,860 cycles, on the RTL and on both netlists |
-| Size | about 50,000 cells | 80,463 cells at T = 24 at synthesis, the planned size (first synthesis record) |
-| Power at TT on the workload | | 47.5 mW, of which 37.9 mW in the nine SRAMs (estimate) |
-| Coverage | 90% of lines and branches | 100% of 425 lines and 100% of 201 branches |
-| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20 |
+| Target | Specification | 1.125 GHz, commit 6888aee | 1.2 GHz, commit 6888aee |
+|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps or 833 ps, slack >= 0 | setup +8.2 ps in `func` (release 1.0 +3.9), TT +152.8, FF +225.7 | placed +17.0 ps, TNS 0; global route -3.0 ps on one endpoint; not routed |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +30.0, +17.0, +8.6 ps; `shift` +30.0, +16.0, +6.1 ps (shift setup +591.4 ps) | global route +30.7 ps at SS, +10.1 ps at FF |
+| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +15.2 ps (into an arccos SRAM address, estimate) | placed +23.6 ps |
+| Worst setup slack from the tap registers, routed, SS | >= 0 | +207.7 ps | placed +105.3 ps |
+| Clock insertion delay, every corner | at most 350 ps | 281.4, 226.1 and 196.9 ps at SS, TT and FF | not routed |
+| Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 42.9, 31.7 and 25.2 ps (73.7, 54.9 and 45.1 ps with the clock gates' own pins) | not routed |
+| SLVT share | at most 32% of cells | 19.3% (20,753 of 107,489 cells) | placed 21.0% |
+| Outline | 3:2, long side north, 53% starting utilization, fixed at freeze | 191.16 x 127.44 um die; 60.66% at the floorplan (pending), 65.5% routed | the same die; 60.66% at the floorplan (pending) |
+| Pin sides and order | DAC bus and stall north, symbols south, ring and scan west, clock southwest | as specified, in the order of `flow/field_mapper/pin_order.cfg` | the same |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no router violation | global route on M2 to M7, no overflow |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) on VDD, 1.51% (10.6 mV) on VSS (estimate) | not routed |
+| DRC | no class of error beyond a stock block's | no marker outside the 18 rules that stock blocks break too (52 of the 260 windows) | not routed |
+| LVS | every pin on its net | pass, 0 of 107,781 nets open | not routed |
+| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 934, 929 and 88 flops, every chain shifts | the same chains, placed |
+| Samples a cycle, no stall | 8 | 8.000 (bench workload run) | same RTL |
+| Random-stall run against the model | no sample lost or repeated | passed on the RTL and on both netlists | RTL only |
+| Size | about 50,000 cells, ceiling 100,000 (162,000 at 1.2 GHz), 1.5 times at synthesis | 97,142 cells at synthesis | 97,151 at synthesis (flow count) |
+| Power at TT on the workload | | 47.3 mW, of which 37.9 mW in the nine SRAMs (estimate) | not routed |
+| Coverage | 90% of lines and branches | 100% of 425 lines and 100% of 201 branches | same RTL |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20; seed 2: 27 of 30 and 20 of 20 | same RTL |
 
 ## Closed and open
 
 Closed in this release:
 
-- The worst setup path no longer runs from every lane's valid bits through the standby gate to an
-  arccos SRAM's address pin. The standby checks read a registered pipeline emptiness, and each SRAM's
-  address follows the datapath's own read. The worst slack into any SRAM pin is +19.9 ps at SS.
-- Bits 0 to 5 of each arm product's carry row, always zero (`make formal`), are no longer
-  registered: 128 flip-flops fewer (review finding P4). The ECO's `func` round now runs until its
-  slacks are met, and a round reroutes any net that detailed routing reports broken.
-- The die is the frozen outline, and the floorplan reports the starting utilization, 52.25%.
-- CI passed on a clean clone in 16 min 14 s, under its 20-minute aim (CI record).
+- The 1.2 GHz grade exists: `GRADE=1g2` builds it from the same sources, its constraints and flow
+  read the grade's locked limits, and `signoff/field_mapper_1g2.toml` includes them. The base
+  grade's written constraints are unchanged.
+- The release database's 493 failing endpoints at 833 ps were sorted into path classes, and the
+  RTL changes above made both grades' placements meet with TNS 0 (+17.0 ps at 833 ps).
+- The 1.125 GHz grade's setup margin at SS rose from +3.9 to +8.2 ps.
+- The Liberty views carry the block's on-chip variation, leave out the output load and the input
+  driver, and count the insertion once with a propagated clock. `make read-back` now holds the
+  slow view's `dac_stall`, `sym_ready` and worst DAC bit slacks to flat timing within 5 ps
+  (views record). The integration notes say how the level above balances the gearbox flops.
+- The seed 2 draw's two survivors in the arm products' low columns are caught by a new unit bench
+  of the gain products (`make unit-product`, and `make unit-product-bad` shows both failing).
 
 Open:
 
-- Setup at SS in `func` is met by +3.9 ps, short of the +15 ps that the closure aimed at. The
-  SRAM paths that limited it are gone (+19.9 ps into any SRAM pin). The worst paths are now the
-  symbol history's broadcast from the input unit to the eight FIR lanes' first compressors, which
-  one attempt has not yet addressed. The specification's limit, slack >= 0, is met.
-- The symbol history proof (`make formal`) covers the sequential part of the history clock gate's
-  reset term. That only the FIR lanes' P1 registers, gated by the input's valid bit, read the history
-  was read from the RTL and is not proved.
-- No bench run reads `STATUS` in the load's clear cycle (review of the closure changes, C1), and
-  none places a guarded write in the first cycle after the pipeline drains.
-- The ECO's second `func` pass and its reroute of broken nets were not exercised by the closure
-  pass, which met every slack in one pass with no routing stop.
-- Sign-off adds the specification's macro power (1.0 mW for each `fakeram7_64x28`, 1.5 mW for the
-  `fakeram7_256x32`) to the 3.16 mW of each SRAM's own view, so each arccos SRAM counts about
-  4.2 mW in the drop and power figures, where the specification takes 1.0 mW. The drop limit is
-  met with that load.
+- The 1.2 GHz grade is not signed off. Its pass reached detailed routing after a global route with
+  one endpoint 3.0 ps short and no overflow. Its detailed routing, ECO, views, read-back, own checks
+  and sign-off runs are still to run.
+- The starting utilization is 60.66% against the specification's 53% within a point
+  (`check_floorplan.utilization` in `signoff/pending`). The outline is frozen for both grades, and
+  the gate-built trees and the CORDIC fold added 1,936 um2 of cells.
+- The top-level bench misses two mutants of the seed 2 draw in the arm products' low columns, which
+  move a code only at a rounding boundary. The gain product unit bench catches them, but
+  sign-off's mutation run does not read it. The third survivor, the history clock gate's reset
+  term, is covered by `make formal`.
+- CI took 26 minutes at four threads beside two full passes, over its 20-minute aim. Synthesis of
+  the gate-built trees takes 11.5 minutes of it.
+- That only the FIR lanes' P1 registers read the symbol history was read from the RTL, not proved.
+- No bench run reads `STATUS` in the load's clear cycle, and none places a guarded write in the
+  first cycle after the pipeline drains.
+- The ECO's second `func` pass and its reroute of broken nets have not been exercised.
+- Sign-off adds the specification's macro power to each SRAM view's own, so each arccos SRAM counts
+  about 4.2 mW where the specification takes 1.0 mW. The drop limit is met with that load.
 - The SRAMs have typical timing views only, so every figure through them is an estimate.
 
 ## Using the repository
@@ -105,12 +126,14 @@ run. `.ci/run` is what continuous integration runs.
 | `make routed-checks` | stall and tap slack, clock insertion and skew at every corner, Vt share, outline and pins |
 | `make scan-shift` | the scan shift simulation through every chain of the final netlist |
 | `make scan-xstate` | the four-state reset simulation of the final netlist |
-| `make read-back` | the views read back as the level above would: macro placement, STA at SS, pins against the GDS |
+| `make read-back` | the views read back as the level above would: macro placement, STA at SS, the slow view's port slacks against flat timing, pins against the GDS |
 | `make signoff` | everything above from a clean checkout, then `signoff run signoff/field_mapper.toml` |
+| `make signoff GRADE=1g2` | the same for the 1.2 GHz grade, in `build/field_mapper_1g2/`, then `signoff run signoff/field_mapper_1g2.toml` |
 
 Each check of the project's own has a `-bad` target that shows it failing on a planted fault. Every
-OpenROAD stage runs at eight threads (`flow/field_mapper/config.mk`), so runs repeat exactly: the
-closure pass placed the design exactly as the placement runs before it had.
+OpenROAD stage of the 1.125 GHz grade runs at eight threads and every stage of the 1.2 GHz grade at
+six (`flow/field_mapper/config.mk`), so that runs repeat exactly and both grades' passes fit the
+machine side by side. Any target takes `GRADE=1g2` to work on the faster grade's build folder.
 
 ## Layout of the repository
 
@@ -120,7 +143,7 @@ closure pass placed the design exactly as the placement runs before it had.
 | `sim/` | simulation models of the two SRAM macros |
 | `model/` | the bit-exact reference model and the case generator |
 | `tb/`, `tests/` | the top-level testbench, unit benches, generated cases, the proofs, the scan and four-state simulations |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, reading each grade's period and budgets from its limits file |
 | `flow/` | the Tcl flow library and the block's stage scripts, driven by make |
 | `scripts/` | the project's own checks of the floorplan, paths, clock tree and scan targets |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
