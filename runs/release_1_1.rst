@@ -134,11 +134,17 @@ grade's final database:
 The read-back's STA equals sign-off's setup and hold at SS in ``func``. Neither was run for the
 1.2 GHz grade.
 
+CI
+--
+
+``.ci/run`` from a clean clone of commit 3e1922c, at six threads beside the 1.2 GHz pass's detailed
+routing, ended with ``CHECK FLOORPLAN PASS`` (the starting utilization reported open) and ``ci:
+PASS`` in about 25 minutes. An earlier run on commit 7d5545f, at four threads beside both passes,
+took 26 minutes and failed only on the starting utilization.
+
 What was not run
 ----------------
 
 - The 1.2 GHz grade's detailed routing, ECO, final database, views, read-back, own checks and
   sign-off runs.
-- A clean-clone CI run of the release commit. CI of commit 7d5545f at four threads beside both
-  passes took 26 minutes and failed only on the starting utilization, which is now pending.
 - Hold at the ports in the read-back, and the TT and FF views against flat timing.

@@ -93,8 +93,8 @@ Open:
   move a code only at a rounding boundary. The gain product unit bench catches them, but
   sign-off's mutation run does not read it. The third survivor, the history clock gate's reset
   term, is covered by `make formal`.
-- CI took 26 minutes at four threads beside two full passes, over its 20-minute aim. Synthesis of
-  the gate-built trees takes 11.5 minutes of it.
+- CI passed on a clean clone of commit 3e1922c in about 25 minutes at six threads beside a routing
+  run, over its 20-minute aim. Synthesis of the gate-built trees takes 11.5 minutes of it.
 - That only the FIR lanes' P1 registers read the symbol history was read from the RTL, not proved.
 - No bench run reads `STATUS` in the load's clear cycle, and none places a guarded write in the
   first cycle after the pipeline drains.
