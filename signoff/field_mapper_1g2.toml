@@ -21,3 +21,9 @@ vars = { GRADE = "1g2" }
 name = "shift"
 sdc = ["constraints/field_mapper_shift.sdc"]
 vars = { GRADE = "1g2" }
+
+# The workload run at the grade's period
+# The bench takes its clock period from the first +period_ns plusarg, and sign-off appends the base period from the
+# design description after this one, so the power of this grade comes from a run at 833 ps.
+[power]
+workload = "test=workload +period_ns=0.833"
