@@ -87,57 +87,88 @@ trunk of large buffers, placed by script, and a balanced tree below it. Treat th
 pin as a clock sink whose registers lie one insertion behind it. Balance the gearbox flops fed from
 the same root to the block pin's arrival plus the block's mean insertion, never to the pin itself,
 because the port budgets count from the mean clock arrival at the block's registers. The figures
-in this section are the 1.125 GHz grade's, from its release 1.1 pass (run ``pass_base_1_1``, commit
-6888aee). The 1.2 GHz grade's follow from its own pass. The table gives the routed database with
-extracted parasitics and without on-chip variation, measured at the register and SRAM clock pins.
+in this section come from each grade's release 1.1 pass: the 1.125 GHz grade's from run
+``pass_base_1_1`` (commit 6888aee), the 1.2 GHz grade's from run ``pass_1g2_1_1`` (the same
+commit). The first table gives the routed database with extracted parasitics and without on-chip
+variation, measured at the register and SRAM clock pins (``make routed-checks``).
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Latest register
-     - Earliest register
-     - Skew
+     - 1.125 GHz: latest, earliest register, skew
+     - 1.2 GHz: latest, earliest register, skew
    * - SS
-     - 281.4 ps
-     - 238.4 ps
-     - 42.9 ps
+     - 281.4, 238.4, 42.9 ps
+     - 282.4, 238.2, 44.2 ps
    * - TT
-     - 226.1 ps
-     - 194.4 ps
-     - 31.7 ps
+     - 226.1, 194.4, 31.7 ps
+     - 226.8, 194.2, 32.6 ps
    * - FF
-     - 196.9 ps
-     - 171.7 ps
-     - 25.2 ps
+     - 196.9, 171.7, 25.2 ps
+     - 198.2, 171.6, 26.6 ps
 
 Each Liberty view gives the ``clk`` pin a min and a max clock-tree path: the earliest and the
 latest clock arrival at the block's registers, clock gates and SRAMs, counted from the pin, with
-the block's on-chip variation (early for min, late for max). The grade's views give:
+the block's on-chip variation (early for min, late for max). The views give, for the rising edge:
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - Min clock-tree path, rise
-     - Max clock-tree path, rise
+     - 1.125 GHz: min, max clock-tree path
+     - 1.2 GHz: min, max clock-tree path
    * - SS
-     - 208.1 ps
-     - 287.5 ps
+     - 208.1, 287.5 ps
+     - 207.9, 288.7 ps
    * - TT
-     - 170.7 ps
-     - 231.6 ps
+     - 170.7, 231.6 ps
+     - 170.5, 232.4 ps
    * - FF
-     - 151.6 ps
-     - 202.2 ps
+     - 151.6, 202.2 ps
+     - 151.4, 203.7 ps
 
-The port budgets count from the mean clock arrival over every register: 250.5 ps at SS, 203.2 ps at
-TT and 178.9 ps at FF (sign-off's figures). The register nearest that mean, whose arrival the
-read-back uses, sees its clock 229.5 ps (early) and 271.5 ps (late) after the pin at SS. Balance the
-gearbox flops to the pin's arrival plus the mean, 250.5 ps at SS, so that the pin is reached that
-much before them. A top timed this way from the SS view gave the flat slack of ``dac_stall``
-(+15.2 ps flat, +17.2 ps at the top, an estimate, since the path ends on an SRAM), ``sym_ready``
-(+245.2 and +246.6 ps) and ``dac_data[16]``, the worst DAC bit (+353.1 and +354.8 ps), and
+The port budgets count from the mean clock arrival over every register (sign-off's figures):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - 1.125 GHz
+     - 1.2 GHz
+   * - SS
+     - 250.5 ps
+     - 250.1 ps
+   * - TT
+     - 203.2 ps
+     - 202.8 ps
+   * - FF
+     - 178.9 ps
+     - 178.5 ps
+
+The register nearest that mean, whose arrival the read-back uses, sees its clock 229.5 ps (early)
+and 271.5 ps (late) after the pin at SS in the 1.125 GHz grade, and 229.4 and 270.8 ps in the
+1.2 GHz grade. Balance the gearbox flops to the pin's arrival plus the mean, about 250 ps at SS in
+either grade, so that the pin is reached that much before them. A top timed this way from the SS
+view gave the flat slack of each port within 5 ps (estimates for ``dac_stall``, since its path ends
+on an SRAM):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - 1.125 GHz: flat, top
+     - 1.2 GHz: flat, top
+   * - ``dac_stall``
+     - +15.2, +17.2 ps
+     - +11.9, +14.2 ps
+   * - ``sym_ready``
+     - +245.2, +246.6 ps
+     - +216.5, +217.9 ps
+   * - ``dac_data[16]``, the worst DAC bit
+     - +353.1, +354.8 ps
+     - +314.3, +316.1 ps
+
 ``make read-back`` checks this agreement, within 5 ps, on every build. The run record "Views read
 back by their numbers" gives the cause and the method.
 

@@ -299,3 +299,19 @@ run, whose process group it shared. It was started again from its global-routing
 clean clone of commit 11bfbac, whose stage inputs equal those of 6888aee (the later commits change
 the views, the checks, tests and documents), so only detailed routing and the stages after it run
 again.
+
+Detailed routing gained 7.5 ps on the global route's estimate, and the routed database met the
+grade at the ECO's first timing, so neither ECO round changed it:
+
+.. code-block:: text
+
+   ECO func on the routed database: setup at SS 4.5 ps (TNS 0.0 ps), hold at SS 30.3 ps, hold at FF 9.3 ps
+   ECO func: no path fails, so the database stands unchanged
+   ECO shift on the routed database: setup at SS 552.4 ps (TNS 0.0 ps), hold at SS 30.3 ps, hold at FF 7.7 ps
+   ECO shift: no path fails, so the database stands unchanged
+
+Sign-off's worst ``func`` setup path at SS, +4.5 ps, runs from the gain register ``gain_b[8]`` into
+lane 5's arm product sum ``p12_sum_b[15]``, the class "static gains into the arm products" above, which
+was -29.3 ps on the release database at this period. The next paths are the same start into lanes 7,
+6 and 5 (+5.9 to +8.0 ps) and the unwrapped phase into lane 0's arm A product (+8.9 ps). The
+release record gives the grade's verdicts and figures.

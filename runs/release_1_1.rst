@@ -1,39 +1,57 @@
 Release 1.1
 ===========
 
-Release 1.1 is one RTL in two speed grades. The 1.125 GHz grade is the database that ``make
-signoff`` built from a clean clone of commit 6888aee at eight threads (run ``pass_base_1_1``). The
-1.2 GHz grade's pass, ``make signoff GRADE=1g2`` at six threads from the same commit, reached
-detailed routing, so that grade is not signed off in this release. The commits after 6888aee change
-the views, the project's checks, tests and documents, and no input of a flow stage up to the final
-database.
+Release 1.1 is one RTL in two speed grades. Each grade's final database is the one that ``make
+signoff`` built from a clean clone of commit 6888aee: the 1.125 GHz grade at eight threads (run
+``pass_base_1_1``) and the 1.2 GHz grade at six (run ``pass_1g2_1_1``). The 1.2 GHz grade's
+detailed routing was stopped once by mistake and started again from its global-routing database in
+a clean clone of commit 11bfbac, whose stage inputs equal 6888aee's. The commits after 6888aee
+change the views, the project's checks, tests, documents and the sign-off configuration (the
+1.2 GHz grade's power workload), and no input of a flow stage up to the final database.
 
 Verdicts
 --------
 
-``signoff run signoff/field_mapper.toml --record`` on the 1.125 GHz grade's final database renewed
-``runs/signoff.csv``. ``signoff run --release`` on the same database, with the locked limits beside
-the clone, compared the run with that record and applied the release bars:
+``signoff run --record`` on each final database renewed its rows of ``runs/signoff.csv``; for the
+1.2 GHz grade the power and drop rows came from a second ``--record --only power,ir`` run once its
+workload ran at 833 ps (the first run failed ``power`` on the workload's period, 889 ps, and so
+could not judge ``ir``). ``signoff run --release`` on the same databases, from clean clones with the
+locked limits beside them, compared each run with that record and applied the release bars.
+
+1.125 GHz grade, clean clone of commit 59c24fa (``--release``, six jobs):
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  slack        36 of 36 items passed, 1302 s
-   PASS  gatesim      24 of 24 items passed, 3983 s
-   PASS  mutants      2 of 2 items passed, 4081 s
+   PASS  slack        36 of 36 items passed, 638 s
+   PASS  power        4 of 4 items passed, 1072 s
+   PASS  ir           2 of 2 items passed, 1808 s
+   PASS  drc          3 of 3 items passed, 2824 s
+   PASS  gatesim      24 of 24 items passed, 2952 s
+   PASS  mutants      2 of 2 items passed, 3009 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-The pass's own checks gave ``SCAN SHIFT PASS`` and ``XSTATE PASS``. Its routed checks failed only
-on the starting utilization, which the floorplan check of commit 11bfbac reports as open from the
-pending list, and ``make routed-checks`` with that check then gave ``ROUTED CHECKS PASS`` on the same
-database. The make's own sign-off run was stopped once the ``--record`` run had started, to leave
-the cores to the 1.2 GHz pass.
+1.2 GHz grade, clean clone of commit abc5f63 (``--release``, eight jobs):
 
-The 1.2 GHz grade has no verdict. Its placement at 833 ps gave +17.0 ps (TNS 0) and its global
-routing -3.0 ps on one endpoint with no overflow, within the route gate (grade record). Its
-detailed routing was stopped once by mistake and started again from the global-routing database,
-and it had not finished when this release was written.
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 638 s
+   PASS  power        4 of 4 items passed, 1500 s
+   PASS  ir           2 of 2 items passed, 2051 s
+   PASS  drc          3 of 3 items passed, 2291 s
+   PASS  mutants      2 of 2 items passed, 2445 s
+   PASS  gatesim      24 of 24 items passed, 2461 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS field_mapper_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+An earlier ``--release`` run of the 1.125 GHz grade, from a clean clone of commit 6888aee, gave the
+same verdict (29 passed, lock 3 of 3, record 18 of 18).
+
+The project's own checks passed on both databases: ``ROUTED CHECKS PASS`` (the starting
+utilization reported open from the pending list), ``SCAN SHIFT PASS`` and ``XSTATE PASS``.
+``make read-back`` gave ``READ BACK PASS`` for both grades.
 
 Figures
 -------
@@ -52,47 +70,47 @@ SRAMs rest on their typical-only views and are estimates.
    * - Setup at SS, TT, FF in ``func``
      - +3.9, +152.5, +219.3 ps
      - +8.2, +152.8, +225.7 ps
-     - not routed (placed +17.0 ps, global route -3.0 ps)
+     - +4.5, +134.6, +202.8 ps (placed +17.0, global route -3.0)
    * - Hold at SS, TT, FF in ``func``
      - +27.4, +15.7, +9.9 ps
      - +30.0, +17.0, +8.6 ps
-     - not routed
+     - +30.3, +18.0, +9.1 ps
    * - Setup and hold at SS, TT, FF in ``shift``
      - +623.7 ps; +27.4, +15.7, +10.3 ps
      - +591.4 ps; +30.0, +16.0, +6.1 ps
-     - not routed
+     - +552.4 ps; +30.3, +18.0, +7.4 ps
    * - From ``dac_stall``, from the tap registers, into the CORDIC
      - +19.9, +41.2, +17.3 ps
      - +15.2, +207.7, +15.4 ps
-     - placed +23.6 and +105.3 ps
+     - +11.9, +148.4, +11.4 ps
    * - Clock insertion at SS, TT, FF
      - 277.7, 220.9, 190.9 ps
      - 281.4, 226.1, 196.9 ps
-     - not routed
+     - 282.4, 226.8, 198.2 ps
    * - Clock skew at SS, TT, FF
      - 43.6, 30.4, 23.7 ps
      - 42.9, 31.7, 25.2 ps (73.7, 54.9, 45.1 ps with the gates' pins)
-     - not routed
+     - 44.2, 32.6, 26.6 ps (75.5, 55.9, 46.7 ps with the gates' pins)
    * - SLVT share
      - 19.3%
      - 19.3% (20,753 of 107,489 cells)
-     - placed 21.0%
+     - 19.9% (21,393 of 107,701 cells)
    * - Static IR drop, VDD and VSS
      - 1.63%, 1.51%
      - 1.63%, 1.51%
-     - not routed
+     - 1.71%, 1.58%
    * - Power at TT on the workload
      - 47.5 mW
      - 47.3 mW, 37.9 mW of it in the SRAMs
-     - not routed
+     - 49.6 mW at 833 ps, 39.7 mW of it in the SRAMs
    * - Cells at synthesis, placed
      - 80,463; 92,603
      - 97,142; 107,489
-     - 97,151 (flow count) at synthesis
+     - 97,142; 107,701
    * - Cell area, utilization routed
      - 12,172 um2, 57.8%
      - 13,934 um2, 65.5%
-     - placed 14,168 um2
+     - 13,965 um2, 65.6%
    * - Starting utilization
      - 52.25%
      - 60.66% (pending)
@@ -100,7 +118,7 @@ SRAMs rest on their typical-only views and are estimates.
    * - DRC, router, LVS
      - 0 judged, 0, pass
      - 0 judged (33,464 stock markers), 0, pass
-     - not routed
+     - 0 judged (33,301 stock markers), 0, pass
    * - Coverage, mutants
      - 100%, 100%; 30 of 30, 20 of 20
      - 100% of 425 lines and 201 branches; 30 of 30, 20 of 20
@@ -111,14 +129,17 @@ The mission's random-stall run
 
 The testbench's ``+test=stall,seed=1`` run passed on the RTL and, in sign-off's gate simulation, on
 the 1.125 GHz grade's synthesized and final netlists (``synth/test=stall,seed=1`` and
-``final/test=stall,seed=1``, each from three random starts and from all ones). It was not run on
-the 1.2 GHz grade's final netlist, which does not exist yet.
+``final/test=stall,seed=1``, each from three random starts and from all ones). The same run passed
+on the 1.2 GHz grade's two netlists in its ``--record`` run, as did ``test=stall_each`` on both
+grades. The bench runs the clock at the base period in gate simulation, which has no cell delays,
+so the grade's period does not enter these runs.
 
 Views and read-back
 -------------------
 
-``make views`` with the two-session Liberty writer and ``make read-back`` ran on the 1.125 GHz
-grade's final database:
+``make views`` with the two-session Liberty writer and ``make read-back`` ran on each grade's final
+database. Each Liberty view is written in sessions of its own with its one corner loaded, from
+constraints without the input driver. The 1.125 GHz grade:
 
 .. code-block:: text
 
@@ -131,8 +152,20 @@ grade's final database:
    READ BACK PINS PASS
    READ BACK PASS
 
-The read-back's STA equals sign-off's setup and hold at SS in ``func``. Neither was run for the
-1.2 GHz grade.
+The 1.2 GHz grade, from a clean clone of commit 59c24fa on the same build folder:
+
+.. code-block:: text
+
+   READ BACK MACRO PASS
+   read_back_sta: func at SS, worst setup slack 4.5 ps, worst hold slack 30.3 ps
+   read_back_sta: shift at SS, worst setup slack 552.4 ps, worst hold slack 42.3 ps
+   read_back_ports: -from dac_stall, top 14.2 ps, flat 11.9 ps, difference +2.3 ps
+   read_back_ports: -to sym_ready, top 217.9 ps, flat 216.5 ps, difference +1.4 ps
+   read_back_ports: -to dac_data[16], top 316.1 ps, flat 314.3 ps, difference +1.8 ps
+   READ BACK PINS PASS
+   READ BACK PASS
+
+In both grades the read-back's STA equals sign-off's setup and hold at SS in ``func``.
 
 CI
 --
@@ -145,6 +178,10 @@ took 26 minutes and failed only on the starting utilization.
 What was not run
 ----------------
 
-- The 1.2 GHz grade's detailed routing, ECO, final database, views, read-back, own checks and
-  sign-off runs.
+- No ECO edit in the 1.2 GHz grade: the routed database met setup and hold in both modes (setup
+  +4.5 ps, FF hold +9.3 ps in ``func`` at the flow's own report), so both ECO rounds left it
+  unchanged, and the ECO's edit path is still unexercised in this release.
+- The make's own sign-off run of the 1.2 GHz grade was ended by a session stop after its own
+  checks had passed. Its verdicts come from the ``--record`` and ``--release`` runs on the same
+  database, and its own checks were run again by make targets from a clean clone of commit 59c24fa.
 - Hold at the ports in the read-back, and the TT and FF views against flat timing.

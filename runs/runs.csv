@@ -62,3 +62,5 @@ place_base_fold,placement at 889 ps (gates and fold),24,23.7,0.0,-9.0,,,14164,gr
 grt_1g2_1_1,global route at 833 ps,24,-3.0,-3.0,10.1,0,,,grade_1g2.rst
 pass_base_1_1,sign-off (both modes),24,8.2,0.0,8.6,0,0,13934,release_1_1.rst
 release_1_1_base,sign-off --release,24,8.2,0.0,8.6,0,0,13934,release_1_1.rst
+pass_1g2_1_1,sign-off (both modes),24,4.5,0.0,9.1,0,0,13965,release_1_1.rst
+release_1_1_1g2,sign-off --release,24,4.5,0.0,9.1,0,0,13965,release_1_1.rst

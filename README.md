@@ -8,9 +8,9 @@ dual-drive Mach-Zehnder modulator with two 8-bit codes a sample: eight samples a
 256x32 tap memory and eight 64x28 arccos tables), configured over a byte-wide ring on its own
 100 MHz clock. A second speed grade runs the same block at 1.2 GHz.
 
-| 1.125 GHz grade, routed | 1.2 GHz grade, placed |
+| 1.125 GHz grade, routed | 1.2 GHz grade, routed |
 |---|---|
-| ![Routed layout, 1.125 GHz](doc/layout_routed.png) | ![Placed layout, 1.2 GHz](runs/field_mapper_1g2_placed.png) |
+| ![Routed layout, 1.125 GHz](doc/layout_routed.png) | ![Routed layout, 1.2 GHz](doc/layout_routed_1g2.png) |
 
 ## Release 1.1
 
@@ -30,37 +30,40 @@ changes provide it, each named by the path class that it serves:
 - The CORDIC's quadrant fold and first rotation form X and Y as single sums of the ones' complements,
   which removes one carry chain from the FIR output into the CORDIC's first stage.
 
-The 1.125 GHz grade is signed off. Its figures come from `make signoff` from a clean clone of
-commit 6888aee at eight threads (run `pass_base_1_1`). `signoff run --record` on its final
-database renewed `runs/signoff.csv`, and `signoff run --release` on the same database gave
-`SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults`
-with the record compared. The 1.2 GHz grade is not signed off: its pass from the same commit
-reached detailed routing, and its column gives the placed and globally routed figures. Figures that
-pass through the SRAMs rest on their typical-only timing views and are estimates. The release
-record gives every figure and what was not run.
+Both grades are signed off. Each grade's database comes from `make signoff` from a clean clone of
+commit 6888aee: the 1.125 GHz grade at eight threads (run `pass_base_1_1`), the 1.2 GHz grade at six
+(run `pass_1g2_1_1`). No input of a flow stage up to the final database has changed since that
+commit. `signoff run --release` on each final database, from clean clones of the later commits
+named in the release record, compared the run with `runs/signoff.csv` and gave
+
+    SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS field_mapper_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Figures that pass through the SRAMs rest on their typical-only timing views and are estimates. The
+release record gives every figure and what was not run.
 
 ## Targets and results
 
-| Target | Specification | 1.125 GHz, commit 6888aee | 1.2 GHz, commit 6888aee |
+| Target | Specification | 1.125 GHz, run `pass_base_1_1` | 1.2 GHz, run `pass_1g2_1_1` |
 |---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps or 833 ps, slack >= 0 | setup +8.2 ps in `func` (release 1.0 +3.9), TT +152.8, FF +225.7 | placed +17.0 ps, TNS 0; global route -3.0 ps on one endpoint; not routed |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +30.0, +17.0, +8.6 ps; `shift` +30.0, +16.0, +6.1 ps (shift setup +591.4 ps) | global route +30.7 ps at SS, +10.1 ps at FF |
-| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +15.2 ps (into an arccos SRAM address, estimate) | placed +23.6 ps |
-| Worst setup slack from the tap registers, routed, SS | >= 0 | +207.7 ps | placed +105.3 ps |
-| Clock insertion delay, every corner | at most 350 ps | 281.4, 226.1 and 196.9 ps at SS, TT and FF | not routed |
-| Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 42.9, 31.7 and 25.2 ps (73.7, 54.9 and 45.1 ps with the clock gates' own pins) | not routed |
-| SLVT share | at most 32% of cells | 19.3% (20,753 of 107,489 cells) | placed 21.0% |
-| Outline | 3:2, long side north, 53% starting utilization, fixed at freeze | 191.16 x 127.44 um die; 60.66% at the floorplan (pending), 65.5% routed | the same die; 60.66% at the floorplan (pending) |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps or 833 ps, slack >= 0 | setup +8.2 ps in `func` (release 1.0 +3.9), TT +152.8, FF +225.7 | setup +4.5 ps in `func`, TT +134.6, FF +202.8 |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +30.0, +17.0, +8.6 ps; `shift` +30.0, +16.0, +6.1 ps (shift setup +591.4 ps) | `func` +30.3, +18.0, +9.1 ps; `shift` +30.3, +18.0, +7.4 ps (shift setup +552.4 ps) |
+| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +15.2 ps (into an arccos SRAM address, estimate) | +11.9 ps (into an arccos SRAM address, estimate) |
+| Worst setup slack from the tap registers, routed, SS | >= 0 | +207.7 ps | +148.4 ps |
+| Clock insertion delay, every corner | at most 350 ps | 281.4, 226.1 and 196.9 ps at SS, TT and FF | 282.4, 226.8 and 198.2 ps |
+| Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 42.9, 31.7 and 25.2 ps (73.7, 54.9 and 45.1 ps with the clock gates' own pins) | 44.2, 32.6 and 26.6 ps (75.5, 55.9 and 46.7 ps with the clock gates' own pins) |
+| SLVT share | at most 32% of cells | 19.3% (20,753 of 107,489 cells) | 19.9% (21,393 of 107,701 cells) |
+| Outline | 3:2, long side north, 53% starting utilization, fixed at freeze | 191.16 x 127.44 um die; 60.66% at the floorplan (pending), 65.5% routed | the same die; 60.66% at the floorplan (pending), 65.6% routed |
 | Pin sides and order | DAC bus and stall north, symbols south, ring and scan west, clock southwest | as specified, in the order of `flow/field_mapper/pin_order.cfg` | the same |
-| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no router violation | global route on M2 to M7, no overflow |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) on VDD, 1.51% (10.6 mV) on VSS (estimate) | not routed |
-| DRC | no class of error beyond a stock block's | no marker outside the 18 rules that stock blocks break too (52 of the 260 windows) | not routed |
-| LVS | every pin on its net | pass, 0 of 107,781 nets open | not routed |
-| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 934, 929 and 88 flops, every chain shifts | the same chains, placed |
-| Samples a cycle, no stall | 8 | 8.000 (bench workload run) | same RTL |
-| Random-stall run against the model | no sample lost or repeated | passed on the RTL and on both netlists | RTL only |
-| Size | about 50,000 cells, ceiling 100,000 (162,000 at 1.2 GHz), 1.5 times at synthesis | 97,142 cells at synthesis | 97,151 at synthesis (flow count) |
-| Power at TT on the workload | | 47.3 mW, of which 37.9 mW in the nine SRAMs (estimate) | not routed |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no router violation | the same |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) on VDD, 1.51% (10.6 mV) on VSS (estimate) | 1.71% (11.9 mV) on VDD, 1.58% (11.1 mV) on VSS (estimate) |
+| DRC | no class of error beyond a stock block's | no marker outside the 18 rules that stock blocks break too (52 of the 260 windows) | the same, 33,301 stock markers in those 18 rules |
+| LVS | every pin on its net | pass, 0 of 107,781 nets open | pass |
+| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 934, 929 and 88 flops, every chain shifts | the same chains, every chain shifts |
+| Samples a cycle, no stall | 8 | 8.000 (bench workload run) | 8.000 |
+| Random-stall run against the model | no sample lost or repeated | passed on the RTL and on both netlists | passed on the RTL and on both netlists |
+| Size | about 50,000 cells, ceiling 100,000 (162,000 at 1.2 GHz), 1.5 times at synthesis | 97,142 cells at synthesis | 97,142 cells at synthesis |
+| Power at TT on the workload | | 47.3 mW, of which 37.9 mW in the nine SRAMs (estimate) | 49.6 mW at 833 ps, of which 39.7 mW in the nine SRAMs (estimate) |
 | Coverage | 90% of lines and branches | 100% of 425 lines and 100% of 201 branches | same RTL |
 | Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20; seed 2: 27 of 30 and 20 of 20 | same RTL |
 
@@ -73,6 +76,9 @@ Closed in this release:
   grade's written constraints are unchanged.
 - The release database's 493 failing endpoints at 833 ps were sorted into path classes, and the
   RTL changes above made both grades' placements meet with TNS 0 (+17.0 ps at 833 ps).
+- The 1.2 GHz grade is signed off: +4.5 ps of setup at SS after detailed routing, with no ECO edit
+  needed, hold +9.1 ps at FF in `func`, and its routed checks, scan shift, four-state run and
+  read-back passing. Its power workload runs at 833 ps (`[power]` in `signoff/field_mapper_1g2.toml`).
 - The 1.125 GHz grade's setup margin at SS rose from +3.9 to +8.2 ps.
 - The Liberty views carry the block's on-chip variation, leave out the output load and the input
   driver, and count the insertion once with a propagated clock. `make read-back` now holds the
@@ -83,9 +89,9 @@ Closed in this release:
 
 Open:
 
-- The 1.2 GHz grade is not signed off. Its pass reached detailed routing after a global route with
-  one endpoint 3.0 ps short and no overflow. Its detailed routing, ECO, views, read-back, own checks
-  and sign-off runs are still to run.
+- The 1.2 GHz grade's setup margin at SS is +4.5 ps, on the gain register `gain_b` into an arm
+  product's carry-save sum (the class "static gains into the arm products" of the grade record),
+  and its `dac_stall` margin is +11.9 ps into an arccos SRAM address whose view is typical only.
 - The starting utilization is 60.66% against the specification's 53% within a point
   (`check_floorplan.utilization` in `signoff/pending`). The outline is frozen for both grades, and
   the gate-built trees and the CORDIC fold added 1,936 um2 of cells.
