@@ -18,34 +18,37 @@ workload ran at 833 ps (the first run failed ``power`` on the workload's period,
 could not judge ``ir``). ``signoff run --release`` on the same databases, from clean clones with the
 locked limits beside them, compared each run with that record and applied the release bars.
 
-1.125 GHz grade, clean clone of commit 59c24fa (``--release``, six jobs):
+Both grades from a clean clone of commit 7946a1b, whose build folder held the two final databases
+(``--release``, seven jobs each, side by side). The 1.125 GHz grade:
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  slack        36 of 36 items passed, 638 s
-   PASS  power        4 of 4 items passed, 1072 s
-   PASS  ir           2 of 2 items passed, 1808 s
-   PASS  drc          3 of 3 items passed, 2824 s
-   PASS  gatesim      24 of 24 items passed, 2952 s
-   PASS  mutants      2 of 2 items passed, 3009 s
+   PASS  power        4 of 4 items passed, 1440 s
+   PASS  slack        36 of 36 items passed, 1685 s
+   PASS  ir           2 of 2 items passed, 2364 s
+   PASS  drc          3 of 3 items passed, 2685 s
+   PASS  gatesim      24 of 24 items passed, 2900 s
+   PASS  mutants      2 of 2 items passed, 2959 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-1.2 GHz grade, clean clone of commit abc5f63 (``--release``, eight jobs):
+The 1.2 GHz grade:
 
 .. code-block:: text
 
    PASS  lock         3 of 3 items passed, 0 s
-   PASS  slack        36 of 36 items passed, 638 s
-   PASS  power        4 of 4 items passed, 1500 s
-   PASS  ir           2 of 2 items passed, 2051 s
-   PASS  drc          3 of 3 items passed, 2291 s
-   PASS  mutants      2 of 2 items passed, 2445 s
-   PASS  gatesim      24 of 24 items passed, 2461 s
+   PASS  slack        36 of 36 items passed, 833 s
+   PASS  power        4 of 4 items passed, 1373 s
+   PASS  ir           2 of 2 items passed, 1821 s
+   PASS  drc          3 of 3 items passed, 2543 s
+   PASS  gatesim      24 of 24 items passed, 2937 s
+   PASS  mutants      2 of 2 items passed, 2940 s
    PASS  record       18 of 18 items passed, 0 s
    SIGNOFF PASS field_mapper_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
+The same two verdicts came before from clean clones of commit 59c24fa (1.125 GHz) and abc5f63
+(1.2 GHz), the commit that set the grade's power workload.
 An earlier ``--release`` run of the 1.125 GHz grade, from a clean clone of commit 6888aee, gave the
 same verdict (29 passed, lock 3 of 3, record 18 of 18).
 

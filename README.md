@@ -33,8 +33,8 @@ changes provide it, each named by the path class that it serves:
 Both grades are signed off. Each grade's database comes from `make signoff` from a clean clone of
 commit 6888aee: the 1.125 GHz grade at eight threads (run `pass_base_1_1`), the 1.2 GHz grade at six
 (run `pass_1g2_1_1`). No input of a flow stage up to the final database has changed since that
-commit. `signoff run --release` on each final database, from clean clones of the later commits
-named in the release record, compared the run with `runs/signoff.csv` and gave
+commit. `signoff run --release` on each final database, from a clean clone of commit 7946a1b,
+compared the run with `runs/signoff.csv` and gave
 
     SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     SIGNOFF PASS field_mapper_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
