@@ -5,7 +5,7 @@ UNIT_BUILD := build/unit
 UNIT_VERILATOR := verilator --binary --timing -O2 -j 1 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique
 UNIT_SEED ?= 1
 
-.PHONY: unit unit-datapath unit-fir unit-cordic unit-arccos unit-unwrap unit-arm unit-product unit-product-bad unit-control unit-control-ring unit-control-skid
+.PHONY: unit unit-datapath unit-fir unit-cordic unit-arccos unit-unwrap unit-arm unit-product unit-product-bad unit-control unit-control-ring unit-control-skid unit-control-config unit-control-config-bad
 
 unit: unit-datapath unit-control
 
@@ -108,7 +108,7 @@ unit-product-bad:
 UNIT_DESIGN_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 UNIT_SRAM_MODELS := sim/fakeram7_256x32.sv sim/fakeram7_64x28.sv
 
-unit-control: unit-control-ring unit-control-skid
+unit-control: unit-control-ring unit-control-skid unit-control-config
 
 unit-control-ring:
 	@echo "unit: ring node, crossing and run control"
@@ -127,3 +127,46 @@ unit-control-skid:
 	  $(UNIT_DIR)/control_skid_tb.sv > $(UNIT_BUILD)/control_skid/build.log
 	$(UNIT_BUILD)/control_skid/obj/Vcontrol_skid_tb +verilator+seed+$(UNIT_SEED) | tee $(UNIT_BUILD)/control_skid/run.log
 	@grep -q '^control_skid_tb PASS' $(UNIT_BUILD)/control_skid/run.log
+
+# Configuration registers alone, with the ring request, loader, datapath emptiness and memories driven by the bench
+UNIT_CONFIG_SOURCES := $(UNIT_DIR)/datapath_icg_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/bit_sync.sv
+
+unit-control-config:
+	@echo "unit: configuration registers"
+	@mkdir -p $(UNIT_BUILD)/config
+	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/config/obj --top-module control_config_tb \
+	  $(UNIT_CONFIG_SOURCES) rtl/config_regs.sv $(UNIT_DIR)/control_config_tb.sv > $(UNIT_BUILD)/config/build.log
+	$(UNIT_BUILD)/config/obj/Vcontrol_config_tb +verilator+seed+$(UNIT_SEED) | tee $(UNIT_BUILD)/config/run.log
+	@grep -q '^PASS' $(UNIT_BUILD)/config/run.log
+
+# Show the configuration bench failing on faults planted in copies of the registers
+# drained: the standby checks take pipeline_empty itself instead of its register
+# transfer: the register ignores a beat that transferred in the cycle before
+# clear_load: STATUS shows the load in progress during the clear cycle
+# clear_running: STATUS shows running during the clear cycle
+# load_start: the load starts in the cycle in which pipeline_empty rises
+# arccos_guard: arccos memory accesses are served outside standby
+UNIT_CONFIG_FAULTS := drained transfer clear_load clear_running load_start arccos_guard
+
+unit-control-config-bad:
+	@mkdir -p $(UNIT_BUILD)/config_bad
+	@cp rtl/config_regs.sv $(UNIT_BUILD)/config_bad/config_regs.sv
+	@for fault in $(UNIT_CONFIG_FAULTS); do \
+	  dir=$(UNIT_BUILD)/config_bad/$$fault; mkdir -p $$dir; \
+	  case $$fault in \
+	    drained) edit='s/&& !run && drained;/\&\& !run \&\& pipeline_empty;/';; \
+	    transfer) edit='s/drained <= pipeline_empty && !sym_transfer;/drained <= pipeline_empty;/';; \
+	    clear_load) edit='s/run_state == LOAD, running}/run_state == LOAD || run_state == CLEAR, running}/';; \
+	    clear_running) edit='s/assign running = run_state == RUNNING;/assign running = run_state == RUNNING || run_state == CLEAR;/';; \
+	    load_start) edit='s/run && drained && !sym_ready;/run \&\& pipeline_empty \&\& !sym_ready;/';; \
+	    arccos_guard) edit='s/assign guarded = tap_hit || arccos_hit ||/assign guarded = tap_hit ||/';; \
+	  esac; \
+	  sed -e "$$edit" $(UNIT_BUILD)/config_bad/config_regs.sv > $$dir/config_regs.sv; \
+	  cmp -s $(UNIT_BUILD)/config_bad/config_regs.sv $$dir/config_regs.sv && { echo "unit-control-config-bad: fault $$fault was not planted"; exit 1; }; \
+	  echo "unit-control-config-bad: fault $$fault"; \
+	  $(UNIT_VERILATOR) --Mdir $$dir/obj --top-module control_config_tb $(UNIT_CONFIG_SOURCES) $$dir/config_regs.sv \
+	    $(UNIT_DIR)/control_config_tb.sv > $$dir/build.log || exit 1; \
+	  $$dir/obj/Vcontrol_config_tb +verilator+seed+$(UNIT_SEED) > $$dir/run.log; \
+	  if grep -q '^PASS' $$dir/run.log; then echo "unit-control-config-bad: fault $$fault passed"; exit 1; fi; \
+	  echo "unit-control-config-bad: fault $$fault failed as it must: $$(grep -m 1 '^FAIL cycle' $$dir/run.log)"; \
+	done

@@ -84,6 +84,11 @@ Closed in this release:
   driver, and count the insertion once with a propagated clock. `make read-back` now holds the
   slow view's `dac_stall`, `sym_ready` and worst DAC bit slacks to flat timing within 5 ps
   (views record). The integration notes say how the level above balances the gearbox flops.
+- A unit bench of the configuration registers (`make unit-control-config`, 372 checks) reads
+  `STATUS` in every cycle around the load's clear cycle (0x4 in it) and places guarded writes and
+  memory accesses in the cycle in which the pipeline empties (busy, nothing changes) and one cycle
+  later (ok). `make unit-control-config-bad` shows it failing on each of six faults planted in
+  copies of the registers.
 - The seed 2 draw's two survivors in the arm products' low columns are caught by a new unit bench
   of the gain products (`make unit-product`, and `make unit-product-bad` shows both failing).
 
@@ -102,8 +107,9 @@ Open:
 - CI passed on a clean clone of commit 3e1922c in about 25 minutes at six threads beside a routing
   run, over its 20-minute aim. Synthesis of the gate-built trees takes 11.5 minutes of it.
 - That only the FIR lanes' P1 registers read the symbol history was read from the RTL, not proved.
-- No bench run reads `STATUS` in the load's clear cycle, and none places a guarded write in the
-  first cycle after the pipeline drains.
+- No bench places a guarded access after `run` = 1 is written while the load waits for the
+  pipeline to drain. The registers return busy then, as in standby with `run` = 0, and the interface
+  description does not say whether that wait counts as standby.
 - The ECO's second `func` pass and its reroute of broken nets have not been exercised.
 - Sign-off adds the specification's macro power to each SRAM view's own, so each arccos SRAM counts
   about 4.2 mW where the specification takes 1.0 mW. The drop limit is met with that load.
