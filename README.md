@@ -84,6 +84,10 @@ Closed in this release:
   driver, and count the insertion once with a propagated clock. `make read-back` now holds the
   slow view's `dac_stall`, `sym_ready` and worst DAC bit slacks to flat timing within 5 ps
   (views record). The integration notes say how the level above balances the gearbox flops.
+- `tests/formal/history_readers.sh` in `make formal` follows the symbol history's fan-out through
+  the flattened RTL to the first registers. They are the 48 P1 register vectors of the eight FIR
+  lanes, on their lanes' P1 clocks, and the history itself. `make formal-bad` shows it failing
+  when the P0 valid register also reads the history.
 - A unit bench of the configuration registers (`make unit-control-config`, 372 checks) reads
   `STATUS` in every cycle around the load's clear cycle (0x4 in it) and places guarded writes and
   memory accesses in the cycle in which the pipeline empties (busy, nothing changes) and one cycle
@@ -106,7 +110,8 @@ Open:
   term, is covered by `make formal`.
 - CI passed on a clean clone of commit 3e1922c in about 25 minutes at six threads beside a routing
   run, over its 20-minute aim. Synthesis of the gate-built trees takes 11.5 minutes of it.
-- That only the FIR lanes' P1 registers read the symbol history was read from the RTL, not proved.
+- That the P1 clock gates open only with the history's valid bit was read from the RTL and not
+  proved. Which registers read the history is checked (`make formal`).
 - No bench places a guarded access after `run` = 1 is written while the load waits for the
   pipeline to drain. The registers return busy then, as in standby with `run` = 0, and the interface
   description does not say whether that wait counts as standby.
@@ -127,7 +132,8 @@ The test command is
 
 which runs the reference model's self-test, regenerates and compares the test cases, runs the
 proofs (`make formal`: the arm products' constant carry bits, and that no beat enters the symbol
-history between a reset and the load's clear), runs the unit benches and runs every top-level bench
+history between a reset and the load's clear, and that only the FIR lanes' P1 registers and the
+history itself read the history), runs the unit benches and runs every top-level bench
 run. `.ci/run` is what continuous integration runs.
 
 | Command | What it does |
