@@ -108,8 +108,9 @@ Open:
   move a code only at a rounding boundary. The gain product unit bench catches them, but
   sign-off's mutation run does not read it. The third survivor, the history clock gate's reset
   term, is covered by `make formal`.
-- CI passed on a clean clone of commit 3e1922c in about 25 minutes at six threads beside a routing
-  run, over its 20-minute aim. Synthesis of the gate-built trees takes 11.5 minutes of it.
+- CI takes about 25 minutes, over its 20-minute aim. On a clean clone of commit db5d5d7 at eight
+  threads, beside no flow run, `.ci/run` passed in 24 min 53 s. Synthesis took 12.5 minutes of that,
+  and 463 s of the synthesis was one ABC run over the kept units, which Yosys runs one unit at a time.
 - That the P1 clock gates open only with the history's valid bit was read from the RTL and not
   proved. Which registers read the history is checked (`make formal`).
 - No bench places a guarded access after `run` = 1 is written while the load waits for the
