@@ -296,6 +296,9 @@ The pipeline is drained in a cycle when it was empty in the cycle before and no 
 that cycle. The standby checks below and the start of a load wait for a drained pipeline, so they
 come one cycle after ``STATUS`` bit 2 rises.
 
+Standby ends at the write of ``run`` = 1, not at the start of the load. A memory access or a guarded
+register write made while the block waits for the pipeline to drain returns busy.
+
 Requests that meet
 ------------------
 

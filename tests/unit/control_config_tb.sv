@@ -532,6 +532,109 @@ module control_config_tb;
     end
   endtask
 
+  // Check that a guarded request returns busy and changes nothing
+  task automatic refused_access(input string name, input int raise, input logic [7:0] kind, input logic [15:0] where,
+                                input logic [31:0] value);
+    int setup_before;
+    int events_before;
+    logic [SETUP_BITS-1:0] setup_saved;
+    logic [2:0] status;
+    logic [31:0] word;
+
+    // Serve the request
+    setup_before = setup_changes;
+    events_before = memory_events;
+    setup_saved = setup_now();
+    access(raise, kind, where, value, status, word);
+    $display("  %s: status %0d", name, status);
+
+    // Check the status and that nothing moved
+    check(status == BUSY, $sformatf("%s: status %0d, expected busy", name, status));
+    if (kind == READ) begin
+      check(word == value, $sformatf("%s: read %h, expected the data as sent, %h", name, word, value));
+    end
+    check((setup_now() == setup_saved) && (setup_changes == setup_before) && (memory_events == events_before),
+          $sformatf("%s: %0d set-up changes and %0d memory selects", name, setup_changes - setup_before,
+                    memory_events - events_before));
+  endtask
+
+  // Start a run with beats in the pipeline and place requests while the load waits
+  task automatic requests_while_waiting();
+    string name;
+    int starts;
+    int clears_before;
+    int rise;
+    int waited;
+
+    name = "waiting load";
+    starts = load_starts;
+    clears_before = clears;
+
+    // Start the run with beats still in flight
+    pipeline_empty = 1'b0;
+    step();
+    expect_access({name, ", run = 1"}, WRITE, CONTROL, 32'd1, OK, 32'd0);
+
+    // Expect busy on set-up writes
+    refused_access("TAP_SET write while the load waits", cycle + 1, WRITE, TAP_SET, 32'h0000_0003);
+    refused_access("GAIN_A write while the load waits", cycle + 1, WRITE, GAIN_A, 32'h0000_0456);
+    refused_access("BIAS_B write while the load waits", cycle + 1, WRITE, BIAS_B, 32'h0000_1357);
+
+    // Expect busy on memory accesses
+    refused_access("tap write while the load waits", cycle + 1, WRITE, TAP_MEMORY + 16'h5A, 32'h1234_5678);
+    refused_access("arccos write while the load waits", cycle + 1, WRITE, ARCCOS_MEMORY + 16'd64 * 6 + 16'd40,
+                   32'h0765_4321);
+    refused_access("tap read while the load waits", cycle + 1, READ, TAP_MEMORY + 16'h5A, 32'h6666_6666);
+    refused_access("arccos read while the load waits", cycle + 1, READ, ARCCOS_MEMORY + 16'd64 * 6 + 16'd40,
+                   32'h7777_7777);
+
+    // Expect register reads served
+    expect_access({name, ", STATUS"}, READ, STATUS, 32'h8888_8888, OK, 32'h0);
+    expect_access({name, ", CONTROL"}, READ, CONTROL, 32'h8888_8888, OK, 32'h1);
+    check(load_starts == starts, $sformatf("%s: the load started with beats in the pipeline", name));
+
+    // Let the pipeline drain
+    rise = cycle + 2;
+    empty_plan[rise] = 1'b1;
+    waited = 0;
+    while ((load_starts == starts) && (waited < 20)) begin
+      step();
+      waited++;
+    end
+    check((load_starts == starts + 1) && (load_start_cycle == rise + 1),
+          $sformatf("%s: load started in cycle %0d, pipeline_empty rose in cycle %0d", name, load_start_cycle, rise));
+
+    expect_run(name, clears_before);
+    stop_run(name);
+  endtask
+
+  // Start a run with beats in the pipeline and evaluate one guarded request in the cycle in which the load starts
+  task automatic request_at_load_start(input string name, input logic [7:0] kind, input logic [15:0] where,
+                                       input logic [31:0] value);
+    int starts;
+    int clears_before;
+    int raise;
+
+    starts = load_starts;
+    clears_before = clears;
+
+    // Start the run with beats still in flight
+    pipeline_empty = 1'b0;
+    step();
+    expect_access({name, ", run = 1"}, WRITE, CONTROL, 32'd1, OK, 32'd0);
+
+    // Drain the pipeline so that the load starts as the request is evaluated
+    raise = cycle + 1;
+    empty_plan[raise + EVALUATE_DELAY - 1] = 1'b1;
+    refused_access(name, raise, kind, where, value);
+    check((load_starts == starts + 1) && (load_start_cycle == raise + EVALUATE_DELAY),
+          $sformatf("%s: load started in cycle %0d, the request was evaluated in cycle %0d", name, load_start_cycle,
+                    raise + EVALUATE_DELAY));
+
+    expect_run(name, clears_before);
+    stop_run(name);
+  endtask
+
   initial begin
     int raise;
     logic [2:0] status;
@@ -629,6 +732,16 @@ module control_config_tb;
     drained_access("GAIN_B without the transfer", WRITE, GAIN_B, 32'h0000_0321, 1, 1'b0, OK, 32'd0);
     drained_access("tap write after a transfer", WRITE, TAP_MEMORY + 16'hC8, 32'h0F1E_2D3C, 1, 1'b1, BUSY, 32'd0);
     drained_access("tap write without the transfer", WRITE, TAP_MEMORY + 16'hC8, 32'h0F1E_2D3C, 1, 1'b0, OK, 32'd0);
+
+    $display("guarded requests while run = 1 waits for the pipeline to drain");
+    requests_while_waiting();
+
+    $display("guarded requests evaluated in the cycle in which the waiting load starts");
+    request_at_load_start("TAP_SET write at the load start", WRITE, TAP_SET, 32'h0000_0005);
+    request_at_load_start("GAIN_A write at the load start", WRITE, GAIN_A, 32'h0000_0789);
+    request_at_load_start("tap write at the load start", WRITE, TAP_MEMORY + 16'h5B, 32'h8765_4321);
+    request_at_load_start("arccos write at the load start", WRITE, ARCCOS_MEMORY + 16'd64 * 2 + 16'd41, 32'h0ABC_DEF0);
+    request_at_load_start("tap read at the load start", READ, TAP_MEMORY + 16'h5B, 32'h9999_9999);
 
     $display("%0d checks, %0d cycles", checks, cycle);
     if (errors == 0) begin

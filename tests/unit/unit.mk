@@ -146,7 +146,8 @@ unit-control-config:
 # clear_running: STATUS shows running during the clear cycle
 # load_start: the load starts in the cycle in which pipeline_empty rises
 # arccos_guard: arccos memory accesses are served outside standby
-UNIT_CONFIG_FAULTS := drained transfer clear_load clear_running load_start arccos_guard
+# standby: standby is taken from the run state alone, so it lasts until the waiting load starts
+UNIT_CONFIG_FAULTS := drained transfer clear_load clear_running load_start arccos_guard standby
 
 unit-control-config-bad:
 	@mkdir -p $(UNIT_BUILD)/config_bad
@@ -160,6 +161,7 @@ unit-control-config-bad:
 	    clear_running) edit='s/assign running = run_state == RUNNING;/assign running = run_state == RUNNING || run_state == CLEAR;/';; \
 	    load_start) edit='s/run && drained && !sym_ready;/run \&\& pipeline_empty \&\& !sym_ready;/';; \
 	    arccos_guard) edit='s/assign guarded = tap_hit || arccos_hit ||/assign guarded = tap_hit ||/';; \
+	    standby) edit='s/(run_state == STANDBY) && !run && drained;/(run_state == STANDBY) \&\& drained;/';; \
 	  esac; \
 	  sed -e "$$edit" $(UNIT_BUILD)/config_bad/config_regs.sv > $$dir/config_regs.sv; \
 	  cmp -s $(UNIT_BUILD)/config_bad/config_regs.sv $$dir/config_regs.sv && { echo "unit-control-config-bad: fault $$fault was not planted"; exit 1; }; \

@@ -88,11 +88,12 @@ Closed in this release:
   the flattened RTL to the first registers. They are the 48 P1 register vectors of the eight FIR
   lanes, on their lanes' P1 clocks, and the history itself. `make formal-bad` shows it failing
   when the P0 valid register also reads the history.
-- A unit bench of the configuration registers (`make unit-control-config`, 372 checks) reads
+- A unit bench of the configuration registers (`make unit-control-config`, 514 checks) reads
   `STATUS` in every cycle around the load's clear cycle (0x4 in it) and places guarded writes and
-  memory accesses in the cycle in which the pipeline empties (busy, nothing changes) and one cycle
-  later (ok). `make unit-control-config-bad` shows it failing on each of six faults planted in
-  copies of the registers.
+  memory accesses in the cycle in which the pipeline empties (busy, nothing changes), one cycle
+  later (ok), and while a requested load waits for the pipeline to drain (busy, as the interface
+  description now states). `make unit-control-config-bad` shows it failing on each of seven faults
+  planted in copies of the registers.
 - The seed 2 draw's two survivors in the arm products' low columns are caught by a new unit bench
   of the gain products (`make unit-product`, and `make unit-product-bad` shows both failing).
 
@@ -108,14 +109,12 @@ Open:
   move a code only at a rounding boundary. The gain product unit bench catches them, but
   sign-off's mutation run does not read it. The third survivor, the history clock gate's reset
   term, is covered by `make formal`.
-- CI takes about 25 minutes, over its 20-minute aim. On a clean clone of commit db5d5d7 at eight
-  threads, beside no flow run, `.ci/run` passed in 24 min 53 s. Synthesis took 12.5 minutes of that,
-  and 463 s of the synthesis was one ABC run over the kept units, which Yosys runs one unit at a time.
+- CI takes 20 to 25 minutes against its 20-minute aim. On clean clones at eight threads, `.ci/run`
+  passed in 20 min 4 s on commit 92c3b48 beside only unit-bench builds, and in 24 min 53 s on
+  commit db5d5d7 beside Yosys and Verilator jobs. Synthesis is about half of it, and most of that is
+  one ABC run over the kept units, which Yosys maps one unit at a time (356 to 463 s).
 - That the P1 clock gates open only with the history's valid bit was read from the RTL and not
   proved. Which registers read the history is checked (`make formal`).
-- No bench places a guarded access after `run` = 1 is written while the load waits for the
-  pipeline to drain. The registers return busy then, as in standby with `run` = 0, and the interface
-  description does not say whether that wait counts as standby.
 - The ECO's second `func` pass and its reroute of broken nets have not been exercised.
 - Sign-off adds the specification's macro power to each SRAM view's own, so each arccos SRAM counts
   about 4.2 mW where the specification takes 1.0 mW. The drop limit is met with that load.
