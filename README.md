@@ -44,7 +44,7 @@ release record gives every figure and what was not run.
 
 ## Targets and results
 
-| Target | Specification | 1.125 GHz, run `pass_base_1_1` | 1.2 GHz, run `pass_1g2_1_1` |
+| Target | Specification | 1.125 GHz, run `pass_base_1_1`, commit 6888aee | 1.2 GHz, run `pass_1g2_1_1`, commit 6888aee |
 |---|---|---|---|
 | Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps or 833 ps, slack >= 0 | setup +8.2 ps in `func` (release 1.0 +3.9), TT +152.8, FF +225.7 | setup +4.5 ps in `func`, TT +134.6, FF +202.8 |
 | Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +30.0, +17.0, +8.6 ps; `shift` +30.0, +16.0, +6.1 ps (shift setup +591.4 ps) | `func` +30.3, +18.0, +9.1 ps; `shift` +30.3, +18.0, +7.4 ps (shift setup +552.4 ps) |
