@@ -2,6 +2,7 @@
   "top": "field_mapper",
   "files": [
     "rtl/field_mapper_pkg.sv",
+    "rtl/field_mapper_grade_base.sv",
     "rtl/full_adder.sv",
     "rtl/carry_save_tree.sv",
     "rtl/clock_gate.sv",

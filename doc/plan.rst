@@ -312,6 +312,50 @@ condition does not depend on ``dac_stall``, the buffer needs two entries. A beat
 edge where the pipeline advances and the buffer is empty goes straight into the history. The
 buffer never delays a beat when it is empty, so the link runs at full rate with no stall.
 
+Full-adder build by grade
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The FIR group and final trees, the arccos interpolation and the arm products are carry-save trees of
+full adders. Each full adder is either the kit's ``FAx1`` cell (0.204 um2) or logic that synthesis maps
+to gates (about 0.48 um2). At SS the cell takes 60 to 150 ps a level, because it forms its sum from its
+own inverted carry and its outputs are weak, against 45 to 60 ps for gates; the cell costs most where
+its output drives a register or a long wire. Both grades must start within 53% utilization, within a
+point, in the same outline, which leaves room for gates in only a few levels.
+
+The grade's package, ``field_mapper_grade_pkg``, sets for each tree kind a mask of the levels that
+are built from gates (bit l - 1 for level l). It is the only source file that differs between the
+grades: ``rtl/field_mapper_grade_base.sv`` for 1.125 GHz, listed in ``design.json``, and
+``rtl/field_mapper_grade_1g2.sv`` for 1.2 GHz, listed in ``design_1g2.json``. The function is the
+same bit for bit in either build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - 1.125 GHz
+     - 1.2 GHz
+     - Reason
+   * - FIR group trees (P1)
+     - cell
+     - gates in level 4
+     - level 4 drives the P1 registers; as a cell it takes 134 to 153 ps and its slow slew doubles
+       the register's setup time
+   * - FIR final trees (P2)
+     - cell
+     - gates in level 3
+     - level 3 drives the rounding adder
+   * - arccos interpolation
+     - cell
+     - cell
+     - no level stands out (60 to 80 ps each)
+   * - arm products
+     - cell
+     - gates in level 5
+     - level 5 drives the P12 registers
+
+The 1.125 GHz grade met its period with the cell in every tree at release 1.0. The record of the
+choice is the area recovery run record.
+
 Memories
 --------
 

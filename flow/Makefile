@@ -31,7 +31,7 @@ OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit
 FLOW_SETUP = flow/lib/platform.tcl flow/$(DESIGN)/setup.tcl constraints/$(DESIGN)_limits.tcl $(GRADE_LIMITS)
 SESSION_SETUP = $(FLOW_SETUP) flow/lib/open.tcl
 TIMING_SETUP = $(SESSION_SETUP) $(wildcard constraints/$(DESIGN)_*)
-RTL_SOURCES = $(if $(strip $(RTL_FILES)),$(RTL_FILES),design.json $(wildcard rtl/*.sv))
+RTL_SOURCES = $(if $(strip $(RTL_FILES)),$(RTL_FILES),design$(if $(GRADE),_$(GRADE)).json $(wildcard rtl/*.sv))
 
 .PHONY: synth floorplan pdn global_place place cts global_route route eco finish views ci-place pin_order image \
         image_routed clean_flow read-back FORCE

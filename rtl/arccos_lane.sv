@@ -152,7 +152,9 @@ module arccos_lane
     .WIDTH  (ANGLE_BITS),
     .RESOLVE(1'b1),
     .LIVE   (angle_live()),
-    .FIXED  (ANGLE_FIXED)
+    .FIXED  (ANGLE_FIXED),
+    .GATE_LEVELS(field_mapper_grade_pkg::ARCCOS_GATE_LEVELS),
+    .SLVT_CELLS(field_mapper_grade_pkg::SLVT_ADDER_CELLS)
   ) u_tree (
     .rows (angle_rows),
     .bits ('0),

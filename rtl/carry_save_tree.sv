@@ -5,7 +5,9 @@ module carry_save_tree #(
   parameter int          WIDTH = 8,
   parameter bit          RESOLVE = 1'b0,
   parameter logic [64*ROWS-1:0] LIVE = '1,
-  parameter logic [64*ROWS-1:0] FIXED = '0
+  parameter logic [64*ROWS-1:0] FIXED = '0,
+  parameter logic [15:0]        GATE_LEVELS = '0,
+  parameter bit                 SLVT_CELLS = 1'b0
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
   input  logic [ROWS-3:0]            bits,
@@ -15,6 +17,8 @@ module carry_save_tree #(
 );
 
   // Live and fixed bits of the input rows come 64 bits a row, row 0 lowest.
+  // Bit l - 1 of GATE_LEVELS builds the full adders of level l from gates, and a clear bit from the kit's cell,
+  // in its SLVT flavour when SLVT_CELLS is set.
 
   // Row properties after a number of levels
   // A bit is live or fixed at a known value, and the live bits of a row are all true or all inverted.
@@ -179,7 +183,10 @@ module carry_save_tree #(
         for (genvar i = 0; i < WIDTH; i++) begin : g_bit
           if (LIVE_A[i] && LIVE_B[i] && LIVE_D[i] && i + 1 < WIDTH) begin : g_cell
             // Match the polarities, then let the cell invert both outputs
-            full_adder u_adder (
+            full_adder #(
+              .CELL(!GATE_LEVELS[l-1]),
+              .SLVT(SLVT_CELLS)
+            ) u_adder (
               .a      (a[i] ^ (INVERTED_A != MOSTLY_INVERTED)),
               .b      (b[i] ^ (INVERTED_B != MOSTLY_INVERTED)),
               .c      (d[i] ^ (INVERTED_D != MOSTLY_INVERTED)),

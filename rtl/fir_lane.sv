@@ -157,7 +157,9 @@ module fir_lane
       carry_save_tree #(
         .ROWS (COUNT),
         .WIDTH(WIDTH),
-        .LIVE ({COUNT{64'((2 ** PAIR3_BITS) - 1)}})
+        .LIVE ({COUNT{64'((2 ** PAIR3_BITS) - 1)}}),
+        .GATE_LEVELS(field_mapper_grade_pkg::FIR_GROUP_GATE_LEVELS),
+        .SLVT_CELLS(field_mapper_grade_pkg::SLVT_ADDER_CELLS)
       ) u_tree_i (
         .rows (terms_i),
         .bits (negative[FIRST+2 +: COUNT-2]),
@@ -169,7 +171,9 @@ module fir_lane
       carry_save_tree #(
         .ROWS (COUNT),
         .WIDTH(WIDTH),
-        .LIVE ({COUNT{64'((2 ** PAIR3_BITS) - 1)}})
+        .LIVE ({COUNT{64'((2 ** PAIR3_BITS) - 1)}}),
+        .GATE_LEVELS(field_mapper_grade_pkg::FIR_GROUP_GATE_LEVELS),
+        .SLVT_CELLS(field_mapper_grade_pkg::SLVT_ADDER_CELLS)
       ) u_tree_q (
         .rows (terms_q),
         .bits (negative[FIRST+2 +: COUNT-2]),
@@ -207,7 +211,9 @@ module fir_lane
     .ROWS (ROWS + 1),
     .WIDTH(SUM_BITS),
     .LIVE (final_live()),
-    .FIXED(final_fixed())
+    .FIXED(final_fixed()),
+    .GATE_LEVELS(field_mapper_grade_pkg::FIR_FINAL_GATE_LEVELS),
+    .SLVT_CELLS(field_mapper_grade_pkg::SLVT_ADDER_CELLS)
   ) u_final_i (
     .rows ({constant_row, p1_rows_i}),
     .bits (p1_negative[ROWS-1:1]),
@@ -220,7 +226,9 @@ module fir_lane
     .ROWS (ROWS + 1),
     .WIDTH(SUM_BITS),
     .LIVE (final_live()),
-    .FIXED(final_fixed())
+    .FIXED(final_fixed()),
+    .GATE_LEVELS(field_mapper_grade_pkg::FIR_FINAL_GATE_LEVELS),
+    .SLVT_CELLS(field_mapper_grade_pkg::SLVT_ADDER_CELLS)
   ) u_final_q (
     .rows ({constant_row, p1_rows_q}),
     .bits (p1_negative[ROWS-1:1]),

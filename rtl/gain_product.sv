@@ -50,7 +50,9 @@ module gain_product
     .ROWS (ROWS),
     .WIDTH(PRODUCT_BITS),
     .LIVE (row_live()),
-    .FIXED(ROW_FIXED)
+    .FIXED(ROW_FIXED),
+    .GATE_LEVELS(field_mapper_grade_pkg::PRODUCT_GATE_LEVELS),
+    .SLVT_CELLS(field_mapper_grade_pkg::SLVT_ADDER_CELLS)
   ) u_tree (
     .rows (rows),
     .bits ('0),

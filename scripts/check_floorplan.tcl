@@ -35,14 +35,17 @@ set failures 0
 
 # Read the items of this check that the pending list holds as known misses
 # A listed item that fails is reported OPEN and does not fail the check; a listed item that passes fails it,
-# because its row must then be removed. CHECK_PENDING names another list, /dev/null for none.
+# because its row must then be removed. CHECK_PENDING names another list, /dev/null for none. A row's item may
+# name the grade that it holds for, as check_floorplan.utilization@1g2 (or @base); without one it holds for both.
 set pending_file [expr {[info exists ::env(CHECK_PENDING)] ? $::env(CHECK_PENDING) : "signoff/pending"}]
 set pending_items {}
 if {[file exists $pending_file]} {
   set channel [open $pending_file]
   foreach line [split [read $channel] "\n"] {
-    if {[regexp {^check_floorplan\.(\w+)\s} $line -> item]} {
-      lappend pending_items $item
+    if {[regexp {^check_floorplan\.(\w+)(?:@(\w+))?\s} $line -> item row_grade]} {
+      if {$row_grade eq "" || $row_grade eq [expr {$::grade eq "" ? "base" : $::grade}]} {
+        lappend pending_items $item
+      }
     }
   }
   close $channel

@@ -1,5 +1,5 @@
 include = ["signoff/field_mapper_1g2.limits.toml", "signoff/field_mapper_design.toml"]
-design = "design.json"
+design = "design_1g2.json"
 
 # The final database and GDS by default; -D final=build/field_mapper_1g2/4_place judges an earlier database
 [vars]

@@ -2,15 +2,17 @@
 
 set design field_mapper
 
-# RTL in the order that the design description lists it
+# RTL in the order that the grade's design description lists it
+# The grades differ only in the package of build choices that their descriptions name.
+set design_json [expr {[info exists ::env(GRADE)] && $::env(GRADE) ne "" ? "design_$::env(GRADE).json" : "design.json"}]
 if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
   set rtl_files $::env(RTL_FILES)
 } else {
-  set channel [open design.json]
+  set channel [open $design_json]
   set description [read $channel]
   close $channel
   if {![regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> file_list]} {
-    error "design.json lists no RTL files"
+    error "$design_json lists no RTL files"
   }
   set rtl_files [regexp -all -inline {[^",\s]+} $file_list]
 }
@@ -19,6 +21,13 @@ if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
 set units {
   u_clk_reset u_ring_reset u_ring_node u_config u_input u_taps u_fir
   g_lane*.u_cordic g_lane*.u_arccos u_unwrap g_lane*.u_drive
+}
+
+# Units that synthesis maps for area, each free of a path class that fails at the grade's period
+# AREA_UNITS in the environment overrides the list, for trials.
+set area_units {}
+if {[info exists ::env(AREA_UNITS)]} {
+  set area_units $::env(AREA_UNITS)
 }
 
 # Instances that synthesis keeps whole until the end

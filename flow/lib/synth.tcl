@@ -48,8 +48,20 @@ set channel [open $constraint_file w]
 puts $channel "set_driving_cell [lindex $buffer_cell 0]"
 puts $channel "set_load 3.9"
 close $channel
-abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
-  -constr $constraint_file -D $clock_period
+# Units free of failing classes map for area, the others for delay.
+if {[llength $area_units] > 0} {
+  foreach unit $area_units {
+    select -assert-mod-count 1 "*$design.$unit"
+  }
+  select -set area_modules {*}[lmap unit $area_units {string cat "*$design." $unit}]
+  abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraint_file -D $clock_period @area_modules
+  abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraint_file -D $clock_period * @area_modules %d
+} else {
+  abc -script $::env(FLOW_HOME)/scripts/abc_speed.script {*}$liberty_args {*}$dont_use_args \
+    -constr $constraint_file -D $clock_period
+}
 opt_clean -purge
 
 # Give every cell a short public name, so that flattening keeps its path

@@ -40,7 +40,7 @@ clocks=$build/readers_${fault}_clocks.txt
 rm -f "$log" "$registers" "$clocks"
 flops='t:$dff t:$adff t:$aldff t:$dffsr t:$dlatch %u %u %u %u'
 cat > "$script" <<EOT
-read_slang tests/unit/datapath_icg_cell.sv sim/fakeram7_256x32.sv sim/fakeram7_64x28.sv $files --top field_mapper
+read_slang tests/unit/datapath_icg_cell.sv tests/unit/datapath_fa_cell.sv sim/fakeram7_256x32.sv sim/fakeram7_64x28.sv $files --top field_mapper
 hierarchy -top field_mapper
 proc
 flatten

@@ -20,7 +20,7 @@ for subtract in 0 1; do
   script=$build/carry_${bits}_$subtract.ys
   log=$build/carry_${bits}_$subtract.log
   cat > "$script" <<EOT
-read_slang rtl/field_mapper_pkg.sv rtl/full_adder.sv rtl/carry_save_tree.sv rtl/gain_product.sv --top gain_product -G SUBTRACT=$subtract
+read_slang rtl/field_mapper_pkg.sv rtl/field_mapper_grade_base.sv tests/unit/datapath_fa_cell.sv rtl/full_adder.sv rtl/carry_save_tree.sv rtl/gain_product.sv --top gain_product -G SUBTRACT=$subtract
 hierarchy -top gain_product
 proc
 flatten

@@ -5,15 +5,23 @@ UNIT_BUILD := build/unit
 UNIT_VERILATOR := verilator --binary --timing -O2 -j 1 -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique
 UNIT_SEED ?= 1
 
-.PHONY: unit unit-datapath unit-fir unit-cordic unit-arccos unit-unwrap unit-arm unit-product unit-product-bad unit-control unit-control-ring unit-control-skid unit-control-config unit-control-config-bad
+# Grade whose tree build the benches take, and the model of the kit's full-adder cell that its trees may use
+UNIT_GRADE ?= base
+UNIT_GRADE_SOURCES := rtl/field_mapper_grade_$(UNIT_GRADE).sv $(UNIT_DIR)/datapath_fa_cell.sv
 
-unit: unit-datapath unit-control
+.PHONY: unit unit-datapath unit-datapath-1g2 unit-fir unit-cordic unit-arccos unit-unwrap unit-arm unit-product unit-product-bad unit-control unit-control-ring unit-control-skid unit-control-config unit-control-config-bad
+
+unit: unit-datapath unit-datapath-1g2 unit-control
 
 unit-datapath: unit-fir unit-cordic unit-arccos unit-unwrap unit-arm unit-product
 
+# The units with carry-save trees again with the 1.2 GHz grade's tree build
+unit-datapath-1g2:
+	$(MAKE) --no-print-directory UNIT_GRADE=1g2 UNIT_BUILD=build/unit_1g2 unit-fir-24 unit-arccos unit-arm unit-product
+
 # FIR at the ends and the middle of the tap range, each with its own copy of the package
 UNIT_FIR_TAPS := 24 25 31 32 33 40
-UNIT_FIR_SOURCES := rtl/clock_gate.sv rtl/full_adder.sv rtl/carry_save_tree.sv rtl/fir_pairs.sv rtl/fir_term.sv rtl/fir_lane.sv rtl/fir.sv
+UNIT_FIR_SOURCES := rtl/clock_gate.sv $(UNIT_GRADE_SOURCES) rtl/full_adder.sv rtl/carry_save_tree.sv rtl/fir_pairs.sv rtl/fir_term.sv rtl/fir_lane.sv rtl/fir.sv
 
 unit-fir: $(addprefix unit-fir-,$(UNIT_FIR_TAPS))
 
@@ -47,7 +55,7 @@ unit-arccos:
 	@mkdir -p $(UNIT_BUILD)/arccos
 	python3 $(UNIT_DIR)/datapath_vectors.py arccos $(UNIT_BUILD)/arccos/vectors.txt --seed $(UNIT_SEED)
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/arccos/obj --top-module datapath_arccos_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv sim/fakeram7_64x28.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/full_adder.sv \
+	  $(UNIT_DIR)/datapath_icg_cell.sv sim/fakeram7_64x28.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv $(UNIT_GRADE_SOURCES) rtl/full_adder.sv \
 	  rtl/carry_save_tree.sv rtl/sram_64x28.sv rtl/arccos_lane.sv $(UNIT_DIR)/datapath_arccos_tb.sv > $(UNIT_BUILD)/arccos/build.log
 	$(UNIT_BUILD)/arccos/obj/Vdatapath_arccos_tb +vectors=$(UNIT_BUILD)/arccos/vectors.txt \
 	  +verilator+rand+reset+2 +verilator+seed+$(UNIT_SEED) | tee $(UNIT_BUILD)/arccos/run.log
@@ -69,14 +77,14 @@ unit-arm:
 	@mkdir -p $(UNIT_BUILD)/arm
 	python3 $(UNIT_DIR)/datapath_vectors.py arm $(UNIT_BUILD)/arm/vectors.txt --seed $(UNIT_SEED)
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/arm/obj --top-module datapath_arm_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv rtl/full_adder.sv rtl/carry_save_tree.sv \
+	  $(UNIT_DIR)/datapath_icg_cell.sv rtl/field_mapper_pkg.sv rtl/clock_gate.sv $(UNIT_GRADE_SOURCES) rtl/full_adder.sv rtl/carry_save_tree.sv \
 	  rtl/gain_product.sv rtl/arm_drive.sv $(UNIT_DIR)/datapath_arm_tb.sv > $(UNIT_BUILD)/arm/build.log
 	$(UNIT_BUILD)/arm/obj/Vdatapath_arm_tb +vectors=$(UNIT_BUILD)/arm/vectors.txt +verilator+seed+$(UNIT_SEED) \
 	  | tee $(UNIT_BUILD)/arm/run.log
 	@grep -q '^PASS' $(UNIT_BUILD)/arm/run.log
 
 # Gain products of both arms, their two rows' total against the exact product
-UNIT_PRODUCT_SOURCES := rtl/field_mapper_pkg.sv rtl/full_adder.sv rtl/carry_save_tree.sv rtl/gain_product.sv
+UNIT_PRODUCT_SOURCES := rtl/field_mapper_pkg.sv $(UNIT_GRADE_SOURCES) rtl/full_adder.sv rtl/carry_save_tree.sv rtl/gain_product.sv
 
 unit-product: unit-product-0 unit-product-1
 
@@ -98,7 +106,7 @@ unit-product-bad:
 	    -e "s/FAULT_TERM/$$3/" rtl/carry_save_tree.sv > $$dir/carry_save_tree.sv; \
 	  cmp -s rtl/carry_save_tree.sv $$dir/carry_save_tree.sv && { echo "unit-product-bad: the fault was not planted"; exit 1; }; \
 	  $(UNIT_VERILATOR) --Mdir $$dir/obj --top-module datapath_product_tb -GSUBTRACT=$$4 rtl/field_mapper_pkg.sv \
-	    rtl/full_adder.sv $$dir/carry_save_tree.sv rtl/gain_product.sv $(UNIT_DIR)/datapath_product_tb.sv > $$dir/build.log || exit 1; \
+	    $(UNIT_GRADE_SOURCES) rtl/full_adder.sv $$dir/carry_save_tree.sv rtl/gain_product.sv $(UNIT_DIR)/datapath_product_tb.sv > $$dir/build.log || exit 1; \
 	  $$dir/obj/Vdatapath_product_tb +vectors=1000 > $$dir/run.log; \
 	  if grep -q '^PASS' $$dir/run.log; then echo "unit-product-bad: fault at level $$1 bit $$2 passed"; exit 1; fi; \
 	  echo "unit-product-bad: fault at level $$1 bit $$2 failed as it must: $$(grep '^FAIL product: [0-9]' $$dir/run.log)"; \
@@ -114,7 +122,7 @@ unit-control-ring:
 	@echo "unit: ring node, crossing and run control"
 	@mkdir -p $(UNIT_BUILD)/control_ring
 	$(UNIT_VERILATOR) --Mdir $(UNIT_BUILD)/control_ring/obj --top-module control_ring_tb \
-	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_SRAM_MODELS) $(UNIT_DESIGN_FILES) \
+	  $(UNIT_DIR)/datapath_icg_cell.sv $(UNIT_DIR)/datapath_fa_cell.sv $(UNIT_SRAM_MODELS) $(UNIT_DESIGN_FILES) \
 	  $(UNIT_DIR)/control_ring_tb.sv > $(UNIT_BUILD)/control_ring/build.log
 	$(UNIT_BUILD)/control_ring/obj/Vcontrol_ring_tb +verilator+seed+$(UNIT_SEED) | tee $(UNIT_BUILD)/control_ring/run.log
 	@grep -q '^control_ring_tb PASS' $(UNIT_BUILD)/control_ring/run.log
