@@ -337,24 +337,28 @@ same bit for bit in either build.
      - Reason
    * - FIR group trees (P1)
      - cell
-     - gates in level 4
-     - level 4 drives the P1 registers; as a cell it takes 134 to 153 ps and its slow slew doubles
-       the register's setup time
+     - gates
+     - the 1.2 GHz grade keeps release 1.1's build until an attempt meets 833 ps within 54%
    * - FIR final trees (P2)
      - cell
-     - gates in level 3
-     - level 3 drives the rounding adder
+     - gates
+     -
    * - arccos interpolation
      - cell
-     - cell
-     - no level stands out (60 to 80 ps each)
+     - gates
+     -
    * - arm products
      - cell
-     - gates in level 5
-     - level 5 drives the P12 registers
+     - gates
+     -
 
-The 1.125 GHz grade met its period with the cell in every tree at release 1.0. The record of the
-choice is the area recovery run record.
+The 1.125 GHz grade met its period with the cell in every tree at release 1.0 and again at placement
+for release 1.2 (+13.1 ps at 889 ps, 53.46%). At 833 ps the cell misses: the last level of the FIR group
+trees, which drives the P1 registers, takes 134 to 153 ps as a cell and its slow slew doubles the
+register's setup time, and the arm products' levels take 60 to 90 ps each. The package can also build a
+level from gates only from a given column up (the products' ``PRODUCT_GATE_FIRST_BIT``) and can
+instantiate the cell's SLVT flavour, which has the same area. The attempts with these choices and their
+results are in the area recovery run record.
 
 Memories
 --------

@@ -7,6 +7,7 @@ module carry_save_tree #(
   parameter logic [64*ROWS-1:0] LIVE = '1,
   parameter logic [64*ROWS-1:0] FIXED = '0,
   parameter logic [15:0]        GATE_LEVELS = '0,
+  parameter int                 GATE_FIRST_BIT = 0,
   parameter bit                 SLVT_CELLS = 1'b0
 ) (
   input  logic [ROWS-1:0][WIDTH-1:0] rows,
@@ -17,8 +18,8 @@ module carry_save_tree #(
 );
 
   // Live and fixed bits of the input rows come 64 bits a row, row 0 lowest.
-  // Bit l - 1 of GATE_LEVELS builds the full adders of level l from gates, and a clear bit from the kit's cell,
-  // in its SLVT flavour when SLVT_CELLS is set.
+  // Bit l - 1 of GATE_LEVELS builds the full adders of level l from gates, in the columns from GATE_FIRST_BIT up,
+  // and the others from the kit's cell, in its SLVT flavour when SLVT_CELLS is set.
 
   // Row properties after a number of levels
   // A bit is live or fixed at a known value, and the live bits of a row are all true or all inverted.
@@ -184,7 +185,7 @@ module carry_save_tree #(
           if (LIVE_A[i] && LIVE_B[i] && LIVE_D[i] && i + 1 < WIDTH) begin : g_cell
             // Match the polarities, then let the cell invert both outputs
             full_adder #(
-              .CELL(!GATE_LEVELS[l-1]),
+              .CELL(!(GATE_LEVELS[l-1] && i >= GATE_FIRST_BIT)),
               .SLVT(SLVT_CELLS)
             ) u_adder (
               .a      (a[i] ^ (INVERTED_A != MOSTLY_INVERTED)),

@@ -10,6 +10,9 @@ package field_mapper_grade_pkg;
   localparam logic [15:0] ARCCOS_GATE_LEVELS = 16'h0000;
   localparam logic [15:0] PRODUCT_GATE_LEVELS = 16'h0000;
 
+  // First column of the products' gate-built levels; the columns below keep the cell
+  localparam int PRODUCT_GATE_FIRST_BIT = 0;
+
   // Full-adder cells of every tree in the SLVT flavour (same area, faster, more leakage)
   localparam bit SLVT_ADDER_CELLS = 1'b0;
 

@@ -52,6 +52,7 @@ module gain_product
     .LIVE (row_live()),
     .FIXED(ROW_FIXED),
     .GATE_LEVELS(field_mapper_grade_pkg::PRODUCT_GATE_LEVELS),
+    .GATE_FIRST_BIT(field_mapper_grade_pkg::PRODUCT_GATE_FIRST_BIT),
     .SLVT_CELLS(field_mapper_grade_pkg::SLVT_ADDER_CELLS)
   ) u_tree (
     .rows (rows),

@@ -317,8 +317,38 @@ wire: the last level of the FIR group trees (134 to 153 ps, and its slow slew ra
 setup time to 53 to 56 ps, against about 25 ps elsewhere), and the first two levels of the FIR final
 trees. The arccos and product levels cost 60 to 90 ps each, with no single level standing out.
 
-On the 1.1 placements (trees from gates), by path class, the worst slack at the grade's own period is
-given in the table after this section's runs (``classes_r11*``).
+On the 1.1 placements (trees from gates), ``scripts/grade_paths.tcl`` gives the worst slack of each
+path class at the grade's own period (endpoints within 100 ps of failing):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - 1.125 GHz at 889 ps
+     - 1.2 GHz at 833 ps
+   * - static gains and biases into the arm products
+     - +23.7 ps
+     - +22.1 ps
+   * - CORDIC rotations
+     - +24.7 ps
+     - +17.0 ps
+   * - FIR output into the CORDIC first stage
+     - +25.0 ps
+     - +21.2 ps
+   * - ``dac_stall``
+     - +24.1 ps
+     - +23.6 ps
+   * - unwrapped phase into the arm products
+     - +77.7 ps
+     - +36.8 ps
+   * - symbol history to the FIR lanes
+     - more than 100 ps
+     - +47.2 ps
+   * - arccos angle into the arm products
+     - more than 100 ps
+     - +71.4 ps
+
+With gates, no tree class is the grade's worst; the worst classes are the gains, the CORDIC and the stall.
 
 Plan by grade
 -------------
@@ -342,3 +372,166 @@ Three attempts, each judged at placement at 833 ps:
    placement repair sizes whatever paths then need it, and the routed area must fall too.
 3. Chosen from the results of 1 and 2: the worst remaining class decides (the static gains into the arm
    products, or the arccos tree, whose levels all cost 60 to 90 ps).
+
+Runs
+----
+
+Each run is ``make place`` (synthesis to placement) from the working tree in a folder of its own,
+judged on the placement report: WNS and TNS at SS with the scan flip-flops, clock gates, OCV and
+uncertainty in and an ideal clock, and the starting utilization of the floorplan check. The 1.125 GHz
+grade runs at eight threads, the 1.2 GHz grade at six, as in their full passes. Path classes are from
+``scripts/grade_paths.tcl`` on the placed database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Build
+     - Cells at synthesis
+     - Starting utilization
+     - WNS placed
+     - TNS placed
+   * - ``place_base_fa`` (889 ps)
+     - ``FAx1`` in every tree, CORDIC fold kept
+     - 83,199 (10,692.9 um2)
+     - 53.46% (11,243.8 um2)
+     - +13.1 ps
+     - 0
+   * - ``place_1g2_a1`` (833 ps)
+     - ``FAx1`` but gates in the last level of the FIR group trees, the FIR final trees and the arm
+       products (560 full adders)
+     - 84,658 (10,870.3 um2)
+     - 54.23% (11,421.2 um2)
+     - -36.7 ps
+     - -5,400.6 ps
+   * - ``place_1g2_a2`` (833 ps)
+     - as a1, and the ABC area script on ``u_clk_reset``, ``u_ring_reset``, ``u_ring_node``,
+       ``u_config``, ``u_taps``, ``u_fir`` (the pair sums) and ``u_unwrap``
+     - 10,777.9 um2
+     - 53.83% (11,328.8 um2)
+     - not placed: global placement diverged (GPL-0305)
+     -
+   * - ``place_1g2_a3`` (833 ps)
+     - ``FAx1_ASAP7_75t_SL`` in every tree, gates in the last level of the FIR group trees only
+       (256 full adders)
+     - 83,439 (10,708.2 um2)
+     - 53.52% (11,259.0 um2)
+     - -12.6 ps
+     - -79.2 ps
+   * - ``place_1g2_a4`` (833 ps)
+     - the trees of a1 with SLVT cells, and the ABC area script on ``u_config`` and ``u_fir`` only
+     - 83,654 (10,710.1 um2)
+     - 53.53% (11,261.0 um2)
+     - not placed: global placement diverged (GPL-0305)
+     -
+   * - ``place_1g2_a5`` (833 ps)
+     - as a3, and gates in the arm products' last level from column 12 up
+     - 83,396 (10,739.3 um2)
+     - 53.66% (11,290.1 um2)
+     - -32.2 ps
+     - -632.4 ps
+
+Attempt 1 (``place_1g2_a1``). Before repair the placement stood at WNS -261.1 ps and TNS -88.3 ns
+(the gate-built trees of release 1.1: -209.5 ps, -6.9 ns); the repair resized 5,525 cells and inserted
+477 buffers and ended at -30.9 ps. The 299 failing endpoints by class:
+
+.. code-block:: text
+
+   class         count    worst  depth  worst path
+   drive_phase      47    -29.0     18  u_unwrap.out_unwrapped(8) -> g_lane(0).u_drive.p12_sum_a(21)
+   cordic_in        42    -28.4     20  u_fir.g_lane(7).u_lane.out_q(11) -> lane 7 fold stage y_out(12)
+   cordic           11    -27.6     19  lane 7 fold stage y_out(1) -> lane 7 stage 1 x_out(14)
+   fir_p2          130    -25.7     16  lane 7 final tree input b(11) -> u_fir.g_lane(7).u_lane.out_q(2)
+   drive_theta      52    -25.1     20  g_lane(1).u_arccos.out_theta(9) -> g_lane(1).u_drive.p12_sum_b(21)
+   arccos            6    -24.1     20  g_lane(1).u_arccos.p10_fraction(0) -> g_lane(1).u_arccos.out_theta(14)
+   drive_gain        3    -12.3     12  u_config.gain_b(6) -> g_lane(6).u_drive.p12_sum_b(11)
+   history           3    -11.5      9  u_input.history(3) -> a lane 7 P1 register
+   other             4    -11.1     15  u_clk_reset.stage(2) -> g_lane(6).u_arccos.u_sram.u_macro
+   taps              1     -2.1      9  u_taps.g_tap(0).coeff3_i(13) -> a lane 6 P1 register
+
+Gates in the FIR group trees' last level took the symbol history class from -41.5 ps (release 1.0 at
+833 ps) to -11.5 ps. The other tree classes stay 24 to 29 ps short, and the CORDIC classes, which met
+at this period in release 1.1 (+17.0 and +21.2 ps placed), now fail too: the repair spreads over
+751 failing endpoints and does not finish them. Attempt 1 misses both the period and the area.
+
+Attempt 2 (``place_1g2_a2``). The area script shrank the pair sums by 143.7 um2 and the
+configuration registers by 16.5 um2, but its buffering and upsizing grew the ring node (+21.5),
+the tap loader (+9.0) and the unwrap unit (+37.3), 92.4 um2 less in all. The first, region-guided
+global placement then did not converge: the overflow of the cells outside the regions stayed at 0.94
+for 2,000 iterations and the step length diverged. The only change to those cells is the pair sums'
+mapping. The attempt gives the area but no placement.
+
+Attempt 3 (``place_1g2_a3``). The kit's full-adder cell has an SLVT flavour of the same area; the
+placement repair of release 1.0 had already swapped 303.7 um2 of the 1,214.9 um2 of ``FAx1`` cells to
+it. Instantiating every tree's cells as SLVT, with gates only in the FIR group trees' last level
+(the costliest level, whose gates took the history class from -41.5 to -11.5 ps in attempt 1), gives
+the repair a start of -219.9 ps and TNS -28.7 ns (attempt 1: -261.1 ps, -88.3 ns). The repair ended
+at -13.9 ps; SLVT cells are 24.9% of all, within the specification's 32%. The 16 failing endpoints:
+
+.. code-block:: text
+
+   class         count    worst  depth  worst path
+   drive_phase       2    -12.6     22  u_unwrap.out_unwrapped(57) -> g_lane(3).u_drive.p12_sum_a(18)
+   cordic_in         5    -12.6     18  u_fir.g_lane(6).u_lane.out_i(0) -> lane 6 fold stage y_out(13)
+   drive_theta       1     -7.3     21  g_lane(3).u_arccos.out_theta(9) -> g_lane(3).u_drive.p12_sum_a(17)
+   fir_p2            7     -5.6     18  lane 0 final tree input a(1) -> u_fir.g_lane(0).u_lane.out_i(8)
+   cordic            1     -4.8     19  lane 7 fold stage y_out(13) -> lane 7 stage 1 y_out(11)
+
+Attempt 3 meets the area (53.52%) and misses the period by 12.6 ps.
+
+Attempt 4 (``place_1g2_a4``) put the trees of attempt 1 on SLVT cells and made room for them with the
+area script on the two units that it shrank in attempt 2. Its global placement diverged in the same
+way as attempt 2's, so mapping the pair sums for area is what the region-guided placement does not
+take; the cause inside the placer was not found.
+
+Attempt 5 (``place_1g2_a5``) added to attempt 3 gates in the arm products' last level from column 12
+up, where the failing product endpoints of attempts 1 and 3 lie (bits 17 to 23), within the area left
+to 54%. Before repair it stood better than attempt 3 (-159.3 ps), but the repair ended worse, with 78
+endpoints failing:
+
+.. code-block:: text
+
+   class         count    worst  depth  worst path
+   drive_theta      38    -32.2     22  g_lane(2).u_arccos.out_theta(5) -> g_lane(2).u_drive.p12_sum_a(19)
+   drive_phase      33    -28.8     22  u_unwrap.out_unwrapped(58) -> g_lane(3).u_drive.p12_sum_a(19)
+   cordic_in         5    -19.4     19  u_fir.g_lane(6).u_lane.out_q(0) -> lane 6 fold stage y_out(13)
+   arccos            1    -15.0     20  g_lane(0).u_arccos.p10_fraction(3) -> g_lane(0).u_arccos.out_theta(14)
+   fir_p2            1     -3.0     16  lane 6 group 1 register held_q(1) -> u_fir.g_lane(6).u_lane.out_q(10)
+
+The product classes got worse, not better: the arm products end at the same P12 columns from both
+the cell-built low columns and the gate-built high ones, and the repair did not reach the mixed
+level's paths in the time it ran.
+
+State after five attempts
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Build
+     - Starting utilization
+     - WNS placed
+   * - 1.125 GHz
+     - ``FAx1`` in every tree (``rtl/field_mapper_grade_base.sv``)
+     - 53.46%
+     - +13.1 ps at 889 ps
+   * - 1.2 GHz, best area that nearly meets
+     - attempt 3
+     - 53.52%
+     - -12.6 ps at 833 ps (16 endpoints)
+   * - 1.2 GHz, kept
+     - every level from gates, release 1.1's build (``rtl/field_mapper_grade_1g2.sv``)
+     - 60.66%
+     - release 1.1: +17.0 ps placed, +4.5 ps signed off
+
+The 1.2 GHz grade keeps release 1.1's build: its synthesis netlist from this commit's sources is byte
+for byte the release 1.1 netlist (``make synth GRADE=1g2``, compared with the netlist of run
+``pass_1g2_1_1``). It stays on the pending list at 60.66%. What limits it: the kit's full-adder cell
+is 0.204 um2 against about 0.5 um2 as gates, so 54% leaves room for about 300 gate-built full adders
+out of 5,952, and at 833 ps every tree kind but the FIR group trees is still 5 to 30 ps short with the
+cell, SLVT or not, and the CORDIC input class fails as the repair spreads over the trees. Mapping the
+pair sums for area frees 144 um2 but the region-guided global placement diverges with it.
+
+Not run: a full pass of either grade on the new builds (the 1.125 GHz pass from a clean clone of commit
+023af9e is under way), coverage and the mutant draws on the changed RTL, views and read-back.

@@ -64,3 +64,9 @@ pass_base_1_1,sign-off (both modes),24,8.2,0.0,8.6,0,0,13934,release_1_1.rst
 release_1_1_base,sign-off --release,24,8.2,0.0,8.6,0,0,13934,release_1_1.rst
 pass_1g2_1_1,sign-off (both modes),24,4.5,0.0,9.1,0,0,13965,release_1_1.rst
 release_1_1_1g2,sign-off --release,24,4.5,0.0,9.1,0,0,13965,release_1_1.rst
+place_base_fa,placement at 889 ps (FAx1 trees and fold),24,13.1,0.0,-12.6,,,12551,area_recovery.rst
+place_1g2_a1,placement at 833 ps (FAx1 but three last levels from gates),24,-36.7,-5400.6,-11.8,,,12751,area_recovery.rst
+place_1g2_a2,placement at 833 ps (a1 and area mapping; global placement diverged),24,,,,,,,area_recovery.rst
+place_1g2_a3,placement at 833 ps (SLVT FAx1 and FIR group last level from gates),24,-12.6,-79.2,-13.0,,,12584,area_recovery.rst
+place_1g2_a4,placement at 833 ps (a1 trees on SLVT cells and area mapping; global placement diverged),24,,,,,,,area_recovery.rst
+place_1g2_a5,placement at 833 ps (a3 and product last level from column 12 from gates),24,-32.2,-632.4,-11.4,,,12652,area_recovery.rst

@@ -12,6 +12,31 @@ dual-drive Mach-Zehnder modulator with two 8-bit codes a sample: eight samples a
 |---|---|
 | ![Routed layout, 1.125 GHz](doc/layout_routed.png) | ![Routed layout, 1.2 GHz](doc/layout_routed_1g2.png) |
 
+## Release 1.2, in progress
+
+Release 1.2 brings both grades back to the specification's 53% starting utilization, within a
+point, in the frozen outline, with their timing kept. The area recovery run record says where the
+1,936 um2 of release 1.1 went (the trees built from gates, +1,654.7 um2, and the CORDIC fold,
++282.5 um2), the slack of each tree and level, and every attempt.
+
+- The full-adder build of each carry-save tree and level is now chosen per grade from one RTL. Each
+  grade's design description (`design.json`, `design_1g2.json`) names its package of build choices
+  (`rtl/field_mapper_grade_base.sv`, `rtl/field_mapper_grade_1g2.sv`), and that package is the only
+  source that differs. The specification gives the choice and its reason ("Full-adder build by
+  grade").
+- 1.125 GHz: the kit's `FAx1` cell in every tree, as in release 1.0, with the CORDIC fold kept. Run
+  `place_base_fa` (eight threads) starts at 53.46% (11,243.8 um2 of cells; release 1.1: 60.66%) and
+  places at 889 ps with WNS +13.1 ps and TNS 0. Its full pass from a clean clone of commit 023af9e
+  has reached detailed routing: after global routing, before the ECO, WNS is -22.6 ps and TNS
+  -41.7 ps, on an arccos tree path. It is not finished and not signed off yet.
+- 1.2 GHz: none of five attempts met both 833 ps and 54% at placement. The one nearest is attempt 3
+  (SLVT `FAx1` cells, gates in the FIR group trees' last level): 53.52%, but WNS -12.6 ps with 16
+  endpoints failing (run `place_1g2_a3`). The grade keeps release 1.1's build (every level from
+  gates), whose synthesis netlist this commit reproduces byte for byte and whose database signed
+  off, and stands on the pending list at 60.66%.
+
+The table below and the release 1.1 text give the figures of the released databases (commit 6888aee).
+
 ## Release 1.1
 
 Release 1.1 adds a 1.2 GHz speed grade, `field_mapper_1g2`: the same RTL top, ports, pin order,
@@ -102,9 +127,9 @@ Open:
 - The 1.2 GHz grade's setup margin at SS is +4.5 ps, on the gain register `gain_b` into an arm
   product's carry-save sum (the class "static gains into the arm products" of the grade record),
   and its `dac_stall` margin is +11.9 ps into an arccos SRAM address whose view is typical only.
-- The starting utilization is 60.66% against the specification's 53% within a point
-  (`check_floorplan.utilization` in `signoff/pending`). The outline is frozen for both grades, and
-  the gate-built trees and the CORDIC fold added 1,936 um2 of cells.
+- The 1.2 GHz grade starts at 60.66% against the specification's 53% within a point
+  (`check_floorplan.utilization@1g2` in `signoff/pending`); see "Release 1.2, in progress". The
+  1.125 GHz grade starts at 53.46% with its new build, but its full pass has not finished.
 - The top-level bench misses two mutants of the seed 2 draw in the arm products' low columns, which
   move a code only at a rounding boundary. The gain product unit bench catches them, but
   sign-off's mutation run does not read it. The third survivor, the history clock gate's reset
