@@ -91,9 +91,18 @@ foreach net [$block getNets] {
 remove_fillers
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_route -start_incremental
+# The setup repair aims 10 ps above zero and swaps no pins. Its estimate of a pin swap keeps the extracted wires of
+# the pins before the swap: in the 1.125 GHz grade's release 1.2 pass, six swaps were to gain 18.7 ps and gained
+# 4.9 ps once routed and extracted again, and a second pass with four swaps and one VT swap fell 5.7 ps short of its
+# estimate. A later pass also leaves buffering out: the nets that the pass before routed again keep global routes
+# in the database that do not reach every pin, and the rebuffering move stops on them (RSZ-0074 in the third pass).
 if {$eco_mode eq "func"} {
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 0 -repair_tns 100
+  set setup_options [list -setup_margin 10 -repair_tns 100 -skip_pin_swap]
+  if {$eco_in ne "6_route"} {
+    lappend setup_options -skip_buffering
+  }
+  repair_timing -setup {*}$setup_options
 }
 # Shift runs at a tenth of the functional clock, so its hold repair takes a wider margin at no cost in setup.
 repair_timing -hold -hold_margin [expr {$eco_mode eq "shift" ? 15 : 5}]
