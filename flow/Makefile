@@ -196,6 +196,8 @@ $(VIEW_DIR)/$(DESIGN).lef $(VIEW_DIR)/$(DESIGN).v $(VIEW_DIR)/$(DESIGN).spef $(V
     $(BUILD_DIR)/views.stamp
 	@echo "Abstract, netlist, parasitics and pin order of $(DESIGN)"
 	$(OPENROAD_RUN) flow/$(DESIGN)/views.tcl > $(BUILD_DIR)/logs/8_views.log 2>&1 || { tail -20 $(BUILD_DIR)/logs/8_views.log; exit 1; }
+	@# The pin order is copied with its source's date, which would leave this group of views out of date for ever
+	touch $(VIEW_DIR)/$(DESIGN)_pin_order.cfg
 
 $(VIEW_DIR)/$(DESIGN)_%.lib: $(VIEW_DIR)/$(DESIGN).spef
 	@echo "Liberty of $(DESIGN) at $*"
