@@ -54,3 +54,54 @@ violation after its second pass:
 
 The ECO checks hold in the functional mode only. Hold in scan shift is repaired once, with a margin
 of 20 ps, at the end of the clock tree stage.
+
+Setup margin, pin swaps and later passes (release 1.2)
+------------------------------------------------------
+
+The 1.125 GHz grade's release 1.2 pass (``FAx1`` trees, run ``pass_base_1_2``) reached the ECO with
+setup -17.9 ps at SS on four endpoints, all in the symbol history's broadcast into lane 7's FIR
+group trees. With the repair aimed at zero slack, each pass's own estimate stood above zero, and
+the routed and extracted result fell short of it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Edits
+     - Estimated after the repair
+     - Routed and extracted
+   * - 1
+     - 6 pin swaps, 3 slew buffers
+     - +0.8 ps
+     - -13.0 ps
+   * - 2
+     - 4 pin swaps, 1 VT swap
+     - +1.8 ps
+     - -3.9 ps
+   * - 3
+     - (stopped)
+     - 
+     - ``RSZ-0074``: failed to build tree from global routes for the driver of a net that pass 2
+       had routed again
+
+A pin swap is judged on the extracted wires of the pins before the swap, so its gain is not
+known until the net is routed again. The script now repairs setup with a 10 ps margin, swaps no
+pins, and leaves buffering out of passes after the first (``flow/field_mapper/eco.tcl``). On the
+same routed database (commit 45cef36):
+
+.. code-block:: text
+
+   ECO func on the routed database: setup at SS -17.9 ps (TNS -30.2 ps), hold at SS 28.8 ps, hold at FF 7.6 ps
+   pass 1: 22 VT swaps, 7 size-ups, 2 clones, 3 slew buffers; estimated +10.1 ps
+   ECO func: 32 cells added, resized or moved
+   ECO func: 102 nets routed again
+   ECO func after the repair: setup at SS -1.1 ps (TNS -1.1 ps), hold at SS 28.8 ps, hold at FF 7.6 ps
+   pass 2: 23 VT swaps; estimated +10.4 ps
+   ECO func: 23 cells added, resized or moved
+   ECO func: 75 nets routed again
+   ECO func after the repair: setup at SS 10.2 ps (TNS 0.0 ps), hold at SS 28.8 ps, hold at FF 7.6 ps
+   ECO shift: no path fails, so the database stands unchanged
+
+VT swaps keep their estimate within 0.2 ps. The first pass's 11.2 ps gap comes with the size-ups
+and clones: a clone's new net is timed without wires until it is routed (``EST-0027``, wire load
+models). The margin covers that gap in two passes here; it was not measured on the 1.2 GHz grade.

@@ -70,3 +70,7 @@ place_1g2_a2,placement at 833 ps (a1 and area mapping; global placement diverged
 place_1g2_a3,placement at 833 ps (SLVT FAx1 and FIR group last level from gates),24,-12.6,-79.2,-13.0,,,12584,area_recovery.rst
 place_1g2_a4,placement at 833 ps (a1 trees on SLVT cells and area mapping; global placement diverged),24,,,,,,,area_recovery.rst
 place_1g2_a5,placement at 833 ps (a3 and product last level from column 12 from gates),24,-32.2,-632.4,-11.4,,,12652,area_recovery.rst
+cts_base_1_2,clock tree (FAx1 trees and fold),24,2.1,0.0,8.3,,,,release_1_2.rst
+grt_base_1_2,global route (FAx1 trees and fold),24,-22.6,-41.7,10.2,0,,,release_1_2.rst
+eco_base_1_2_old,eco with zero margin (third pass stopped on RSZ-0074),24,-3.9,-5.3,7.6,0,0,,eco.rst
+eco_base_1_2,eco (FAx1 trees and fold),24,10.2,0.0,7.6,0,0,,eco.rst
