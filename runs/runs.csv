@@ -74,3 +74,4 @@ cts_base_1_2,clock tree (FAx1 trees and fold),24,2.1,0.0,8.3,,,,release_1_2.rst
 grt_base_1_2,global route (FAx1 trees and fold),24,-22.6,-41.7,10.2,0,,,release_1_2.rst
 eco_base_1_2_old,eco with zero margin (third pass stopped on RSZ-0074),24,-3.9,-5.3,7.6,0,0,,eco.rst
 eco_base_1_2,eco (FAx1 trees and fold),24,10.2,0.0,7.6,0,0,,eco.rst
+pass_base_1_2,sign-off (both modes),24,10.2,0.0,7.5,0,0,12430,release_1_2.rst

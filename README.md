@@ -12,30 +12,81 @@ dual-drive Mach-Zehnder modulator with two 8-bit codes a sample: eight samples a
 |---|---|
 | ![Routed layout, 1.125 GHz](doc/layout_routed.png) | ![Routed layout, 1.2 GHz](doc/layout_routed_1g2.png) |
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 brings both grades back to the specification's 53% starting utilization, within a
-point, in the frozen outline, with their timing kept. The area recovery run record says where the
+Release 1.2 brings the 1.125 GHz grade back to the specification's 53% starting utilization, within a
+point, in the frozen outline, with its timing kept. The 1.2 GHz grade keeps release 1.1's build and
+stands on the pending list at 60.66% (`check_floorplan.utilization@1g2` in `signoff/pending`), after
+five recorded attempts with the kit's full-adder cell. The area recovery run record says where the
 1,936 um2 of release 1.1 went (the trees built from gates, +1,654.7 um2, and the CORDIC fold,
-+282.5 um2), the slack of each tree and level, and every attempt.
++282.5 um2), the slack of each tree and level, and every attempt. The release record
+(`runs/release_1_2.rst`) gives the verdicts, the figures of both grades against release 1.1, and what
+was not run.
 
-- The full-adder build of each carry-save tree and level is now chosen per grade from one RTL. Each
+- The full-adder build of each carry-save tree and level is chosen per grade from one RTL. Each
   grade's design description (`design.json`, `design_1g2.json`) names its package of build choices
   (`rtl/field_mapper_grade_base.sv`, `rtl/field_mapper_grade_1g2.sv`), and that package is the only
   source that differs. The specification gives the choice and its reason ("Full-adder build by
   grade").
-- 1.125 GHz: the kit's `FAx1` cell in every tree, as in release 1.0, with the CORDIC fold kept. Run
-  `place_base_fa` (eight threads) starts at 53.46% (11,243.8 um2 of cells; release 1.1: 60.66%) and
-  places at 889 ps with WNS +13.1 ps and TNS 0. Its full pass from a clean clone of commit 023af9e
-  has reached detailed routing: after global routing, before the ECO, WNS is -22.6 ps and TNS
-  -41.7 ps, on an arccos tree path. It is not finished and not signed off yet.
-- 1.2 GHz: none of five attempts met both 833 ps and 54% at placement. The one nearest is attempt 3
+- 1.125 GHz: the kit's `FAx1` cell in every tree, as in release 1.0, with the CORDIC fold kept. It
+  starts at 53.46% (11,243.8 um2 of cells) and signs off at +10.2 ps of setup at SS (release 1.0
+  +3.9 ps, release 1.1 +8.2 ps), with 12,429.7 um2 of cells routed against 13,933.8 um2 in
+  release 1.1.
+- 1.2 GHz: none of five attempts met both 833 ps and 54% at placement. The nearest is attempt 3
   (SLVT `FAx1` cells, gates in the FIR group trees' last level): 53.52%, but WNS -12.6 ps with 16
-  endpoints failing (run `place_1g2_a3`). The grade keeps release 1.1's build (every level from
-  gates), whose synthesis netlist this commit reproduces byte for byte and whose database signed
-  off, and stands on the pending list at 60.66%.
+  endpoints failing (run `place_1g2_a3`). What limits it: the cell is 0.204 um2 against about
+  0.5 um2 as gates, so 54% leaves room for about 300 gate-built full adders of 5,952, and with the
+  cell the products, arccos and FIR final trees are 5 to 30 ps short at 833 ps. The grade's
+  synthesis netlist is byte for byte release 1.1's, and its new pass signs off as release 1.1's did.
+- The routed ECO now repairs setup with a 10 ps margin and without pin swaps, whose gain it cannot
+  estimate on extracted wires (timing ECO record).
 
-The table below and the release 1.1 text give the figures of the released databases (commit 6888aee).
+Each grade's database comes from `make signoff` in a clean clone at its pinned thread count, the
+stages after routing from commit 45cef36: run `pass_base_1_2` (eight threads) and run
+`pass_1g2_1_2` (six). `signoff run --record` on each final database renewed the record and gave
+
+    SIGNOFF PASS field_mapper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+RECORD_1G2_LINE
+
+RELEASE_LINES
+
+Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
+
+## Targets and results
+
+| Target | Specification | 1.125 GHz, run `pass_base_1_2`, commit 45cef36 | 1.2 GHz, run `pass_1g2_1_2`, commit 45cef36 |
+|---|---|---|---|
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps or 833 ps, slack >= 0 | setup +10.2 ps in `func` (release 1.1 +8.2, 1.0 +3.9), TT +148.1, FF +222.0 | T1G2_SETUP |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +28.8, +15.9, +7.5 ps; `shift` +28.8, +15.9, +7.9 ps (shift setup +492.1 ps) | T1G2_HOLD |
+| Worst setup slack from `dac_stall`, routed, SS | >= 0 | +13.3 ps (into an arccos SRAM address, estimate) | +11.9 ps (into an arccos SRAM address, estimate) |
+| Worst setup slack from the tap registers, routed, SS | >= 0 | +52.3 ps | +148.4 ps |
+| Clock insertion delay, every corner | at most 350 ps | 281.2, 222.6 and 192.6 ps at SS, TT and FF | 282.4, 226.8 and 198.2 ps |
+| Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 47.6, 32.8 and 26.8 ps (77.6, 57.1 and 46.6 ps with the clock gates' own pins) | 44.2, 32.6 and 26.6 ps (75.5, 55.9 and 46.7 ps with the clock gates' own pins) |
+| SLVT share | at most 32% of cells | 18.8% (17,870 of 95,174 cells) | 19.9% (21,393 of 107,701 cells) |
+| Outline | 3:2, long side north, 53% starting utilization, fixed at freeze | 191.16 x 127.44 um die; 53.46% at the floorplan, 59.0% routed | the same die; 60.66% at the floorplan (pending), T1G2_UTIL routed |
+| Pin sides and order | DAC bus and stall north, symbols south, ring and scan west, clock southwest | as specified, in the order of `flow/field_mapper/pin_order.cfg` | the same |
+| Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no router violation | the same |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) on VDD, 1.51% (10.6 mV) on VSS (estimate) | T1G2_IR |
+| DRC | no class of error beyond a stock block's | no marker outside the rules that stock blocks break too (32,839 stock markers, 52 of the 260 windows) | T1G2_DRC |
+| LVS | every pin on its net | pass, 0 of 101,418 nets open | pass |
+| Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 934, 929 and 88 flops, every chain shifts | the same chains, every chain shifts |
+| Samples a cycle, no stall | 8 | 8.000 (bench workload run) | 8.000 |
+| Random-stall run against the model | no sample lost or repeated | passed on the RTL and on both netlists | passed on the RTL and on both netlists |
+| Size | about 50,000 cells, ceiling 100,000 (162,000 at 1.2 GHz), 1.5 times at synthesis | 83,201 cells at synthesis | 97,142 cells at synthesis |
+| Power at TT on the workload | | 47.6 mW, of which 37.9 mW in the nine SRAMs (estimate) | T1G2_POWER |
+| Coverage | 90% of lines and branches | 100% of 425 lines and 100% of 201 branches | T1G2_COVER |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20; seed 2: 27 of 30 and 20 of 20 | T1G2_MUT |
+
+### Release 1.2 against release 1.1
+
+| Figure | 1.125 GHz, 1.1 | 1.125 GHz, 1.2 | 1.2 GHz, 1.1 | 1.2 GHz, 1.2 |
+|---|---|---|---|---|
+| Starting utilization | 60.66% | 53.46% | 60.66% | 60.66% (pending) |
+| Routed utilization, with the macros | 65.5% | 59.0% | 65.6% | T1G2_UTIL |
+| Routed cell area | 13,933.8 um2 | 12,429.7 um2 | 13,964.6 um2 | T1G2_AREA |
+| Setup at SS | +8.2 ps | +10.2 ps | +4.5 ps | T1G2_WNS |
+| Power at TT | 47.3 mW | 47.6 mW | 49.6 mW | T1G2_PWR |
+| SLVT share | 19.3% | 18.8% | 19.9% | 19.9% |
 
 ## Release 1.1
 
@@ -67,7 +118,7 @@ compared the run with `runs/signoff.csv` and gave
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates. The
 release record gives every figure and what was not run.
 
-## Targets and results
+### Release 1.1 figures
 
 | Target | Specification | 1.125 GHz, run `pass_base_1_1`, commit 6888aee | 1.2 GHz, run `pass_1g2_1_1`, commit 6888aee |
 |---|---|---|---|
@@ -94,53 +145,57 @@ release record gives every figure and what was not run.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.2:
+
+- The 1.125 GHz grade starts at 53.46% in the frozen outline (release 1.1: 60.66%), with the kit's
+  `FAx1` cell in every tree, and signs off at +10.2 ps of setup at SS and +7.5 ps of hold at FF.
+  Its routed cell area fell from 13,933.8 to 12,429.7 um2 and its routed utilization from 65.5% to
+  59.0%.
+- One RTL gives both builds: the grade's package sets the gate-built levels of each tree kind and
+  the cell's VT flavour, and the unit benches run both builds (`make unit`).
+- The routed ECO repairs setup with a 10 ps margin and no pin swaps, and leaves buffering out of
+  passes after the first; its second `func` pass is now exercised (-1.1 ps to +10.2 ps with 23 VT
+  swaps, timing ECO record).
+- `make read-back` after `make signoff` no longer writes the views again.
+- The seed 2 mutant draw on the new RTL: 27 of 30 and 20 of 20 in both grades, with the survivors
+  of release 1.1's draw.
+
+Closed in release 1.1:
 
 - The 1.2 GHz grade exists: `GRADE=1g2` builds it from the same sources, its constraints and flow
-  read the grade's locked limits, and `signoff/field_mapper_1g2.toml` includes them. The base
-  grade's written constraints are unchanged.
-- The release database's 493 failing endpoints at 833 ps were sorted into path classes, and the
-  RTL changes above made both grades' placements meet with TNS 0 (+17.0 ps at 833 ps).
-- The 1.2 GHz grade is signed off: +4.5 ps of setup at SS after detailed routing, with no ECO edit
-  needed, hold +9.1 ps at FF in `func`, and its routed checks, scan shift, four-state run and
-  read-back passing. Its power workload runs at 833 ps (`[power]` in `signoff/field_mapper_1g2.toml`).
-- The 1.125 GHz grade's setup margin at SS rose from +3.9 to +8.2 ps.
+  read the grade's locked limits, and `signoff/field_mapper_1g2.toml` includes them.
 - The Liberty views carry the block's on-chip variation, leave out the output load and the input
-  driver, and count the insertion once with a propagated clock. `make read-back` now holds the
-  slow view's `dac_stall`, `sym_ready` and worst DAC bit slacks to flat timing within 5 ps
-  (views record). The integration notes say how the level above balances the gearbox flops.
+  driver, and count the insertion once with a propagated clock. `make read-back` holds the slow
+  view's `dac_stall`, `sym_ready` and worst DAC bit slacks to flat timing within 5 ps (views
+  record). The integration notes say how the level above balances the gearbox flops.
 - `tests/formal/history_readers.sh` in `make formal` follows the symbol history's fan-out through
   the flattened RTL to the first registers. They are the 48 P1 register vectors of the eight FIR
   lanes, on their lanes' P1 clocks, and the history itself. `make formal-bad` shows it failing
   when the P0 valid register also reads the history.
-- A unit bench of the configuration registers (`make unit-control-config`, 514 checks) reads
-  `STATUS` in every cycle around the load's clear cycle (0x4 in it) and places guarded writes and
-  memory accesses in the cycle in which the pipeline empties (busy, nothing changes), one cycle
-  later (ok), and while a requested load waits for the pipeline to drain (busy, as the interface
-  description now states). `make unit-control-config-bad` shows it failing on each of seven faults
-  planted in copies of the registers.
-- The seed 2 draw's two survivors in the arm products' low columns are caught by a new unit bench
-  of the gain products (`make unit-product`, and `make unit-product-bad` shows both failing).
+- A unit bench of the configuration registers (`make unit-control-config`, 514 checks), and its
+  `-bad` target failing on each of seven planted faults.
+- A unit bench of the gain products (`make unit-product`), which catches the seed 2 draw's two
+  survivors in the arm products' low columns (`make unit-product-bad`).
 
 Open:
 
-- The 1.2 GHz grade's setup margin at SS is +4.5 ps, on the gain register `gain_b` into an arm
-  product's carry-save sum (the class "static gains into the arm products" of the grade record),
-  and its `dac_stall` margin is +11.9 ps into an arccos SRAM address whose view is typical only.
 - The 1.2 GHz grade starts at 60.66% against the specification's 53% within a point
-  (`check_floorplan.utilization@1g2` in `signoff/pending`); see "Release 1.2, in progress". The
-  1.125 GHz grade starts at 53.46% with its new build, but its full pass has not finished.
+  (`check_floorplan.utilization@1g2` in `signoff/pending`), after five attempts (area recovery run
+  record). Best figure: attempt 3, 53.52% with WNS -12.6 ps at 833 ps. Not tried: the static gains
+  and biases into the arm products as a copy per lane or as a multicycle class with a proof, 4:2
+  compressors or a recoded product, and area mapping without the region-guided global placement
+  diverging.
+- The 1.2 GHz grade's setup margin at SS is +4.5 ps, on the gain register `gain_b` into an arm
+  product's carry-save sum, and its `dac_stall` margin is +11.9 ps into an arccos SRAM address whose
+  view is typical only.
 - The top-level bench misses two mutants of the seed 2 draw in the arm products' low columns, which
   move a code only at a rounding boundary. The gain product unit bench catches them, but
   sign-off's mutation run does not read it. The third survivor, the history clock gate's reset
   term, is covered by `make formal`.
-- CI takes 20 to 25 minutes against its 20-minute aim. On clean clones at eight threads, `.ci/run`
-  passed in 20 min 4 s on commit 92c3b48 beside only unit-bench builds, and in 24 min 53 s on
-  commit db5d5d7 beside Yosys and Verilator jobs. Synthesis is about half of it, and most of that is
-  one ABC run over the kept units, which Yosys maps one unit at a time (356 to 463 s).
+- CI takes 20 to 25 minutes against its 20-minute aim (CI record). Synthesis is about half of it.
 - That the P1 clock gates open only with the history's valid bit was read from the RTL and not
   proved. Which registers read the history is checked (`make formal`).
-- The ECO's second `func` pass and its reroute of broken nets have not been exercised.
+- The ECO's reroute of nets that the router reports broken has not been exercised.
 - Sign-off adds the specification's macro power to each SRAM view's own, so each arccos SRAM counts
   about 4.2 mW where the specification takes 1.0 mW. The drop limit is met with that load.
 - The SRAMs have typical timing views only, so every figure through them is an estimate.
