@@ -104,4 +104,6 @@ same routed database (commit 45cef36):
 
 VT swaps keep their estimate within 0.2 ps. The first pass's 11.2 ps gap comes with the size-ups
 and clones: a clone's new net is timed without wires until it is routed (``EST-0027``, wire load
-models). The margin covers that gap in two passes here; it was not measured on the 1.2 GHz grade.
+models). The margin covers that gap in two passes here. The ECO still makes no edit where nothing fails: the
+1.2 GHz grade's routed database met setup at +4.5 ps (run ``pass_1g2_1_2``), so the margin was not
+applied there.

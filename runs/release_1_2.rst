@@ -46,7 +46,27 @@ The 1.125 GHz grade (run ``pass_base_1_2``):
    PASS  mutants      2 of 2 items passed, 2499 s
    SIGNOFF PASS field_mapper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-VERDICT_1G2_RECORD
+The 1.2 GHz grade (run ``pass_1g2_1_2``), whose figures equal the rows of run ``pass_1g2_1_1`` in the
+record, so that its rows did not change:
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 122 s
+   PASS  equiv        6 of 6 items passed, 347 s
+   PASS  coverage     3 of 3 items passed, 452 s
+   PASS  lvs          7 of 7 items passed, 849 s
+   PASS  slack        36 of 36 items passed, 964 s
+   PASS  rtl          6 of 6 items passed, 2025 s
+   PASS  power        4 of 4 items passed, 2440 s
+   PASS  drc          3 of 3 items passed, 2564 s
+   PASS  mutants      2 of 2 items passed, 2698 s
+   PASS  gatesim      24 of 24 items passed, 2712 s
+   PASS  ir           2 of 2 items passed, 2736 s
+   SIGNOFF PASS field_mapper_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its ``design``, ``equiv``, ``rtl`` and ``coverage`` checks read the 1.2 GHz design description,
+``design_1g2.json``, with its own grade package.
 
 ``signoff run --release`` from a clean clone of commit 3bf4a91, whose build folder held the final
 databases, compared each run with the record and applied the release bars:
@@ -82,27 +102,27 @@ are estimates.
      - 13,933.8 um2, 65.5%
      - 12,429.7 um2, 59.0%
      - 13,964.6 um2, 65.6%
-     - FIG_1G2_AREA
+     - 13,964.6 um2, 65.6%
    * - Cells at synthesis, placed
      - 97,142; 107,489
      - 83,201; 95,174
      - 97,142; 107,701
-     - FIG_1G2_CELLS
+     - 97,142; 107,701
    * - Setup at SS, TT, FF in ``func``
      - +8.2, +152.8, +225.7 ps
      - +10.2, +148.1, +222.0 ps (placed +13.1, global route -22.6, routed -17.9)
      - +4.5, +134.6, +202.8 ps
-     - FIG_1G2_SETUP
+     - +4.5, +134.6, +202.8 ps (routed +4.5, no ECO edit)
    * - Hold at SS, TT, FF in ``func``
      - +30.0, +17.0, +8.6 ps
      - +28.8, +15.9, +7.5 ps
      - +30.3, +18.0, +9.1 ps
-     - FIG_1G2_HOLD
+     - +30.3, +18.0, +9.1 ps
    * - Setup and hold at SS, TT, FF in ``shift``
      - +591.4 ps; +30.0, +16.0, +6.1 ps
      - +492.1 ps; +28.8, +15.9, +7.9 ps
      - +552.4 ps; +30.3, +18.0, +7.4 ps
-     - FIG_1G2_SHIFT
+     - +552.4 ps; +30.3, +18.0, +7.4 ps
    * - From ``dac_stall``, from the tap registers, into the CORDIC
      - +15.2, +207.7, +15.4 ps
      - +13.3, +52.3, +11.3 ps
@@ -127,22 +147,22 @@ are estimates.
      - 47.3 mW, 37.9 mW
      - 47.6 mW, 37.9 mW (leakage 1.56 mW)
      - 49.6 mW at 833 ps, 39.7 mW
-     - FIG_1G2_POWER
+     - 49.6 mW at 833 ps, 39.7 mW
    * - Static IR drop, VDD and VSS
      - 1.63%, 1.51%
      - 1.63%, 1.51%
      - 1.71%, 1.58%
-     - FIG_1G2_IR
+     - 1.71%, 1.58%
    * - Wire length, DRC, router, LVS
      - 514,443 um; 0 judged; 0; pass
      - 443,420 um; 0 judged (32,839 stock markers); 0; pass, 0 of 101,418 nets open
      - 514,794 um; 0 judged; 0; pass
-     - FIG_1G2_WIRE
+     - 514,794 um; 0 judged (33,301 stock markers); 0; pass, 0 of 107,993 nets open
    * - Coverage, mutants (default draw; seed 2)
      - 100% of 425 lines and 201 branches; 30 of 30, 20 of 20; 27 of 30, 20 of 20
      - 100% of 425 lines and 201 branches; 30 of 30, 20 of 20; 27 of 30, 20 of 20
      - same RTL as the 1.125 GHz grade
-     - FIG_1G2_COVER
+     - 100% of 425 lines and 201 branches; 30 of 30, 20 of 20; 27 of 30, 20 of 20
 
 The 1.125 GHz grade's setup margin at SS is +10.2 ps, against +3.9 ps in release 1.0 and +8.2 ps in
 release 1.1; its worst path is still the symbol history's broadcast into the FIR group trees. It has
@@ -184,7 +204,20 @@ Views and read-back
    READ BACK PINS PASS
    READ BACK PASS
 
-READBACK_1G2
+The 1.2 GHz grade:
+
+.. code-block:: text
+
+   READ BACK MACRO PASS
+   read_back_sta: func at SS, worst setup slack 4.5 ps, worst hold slack 30.3 ps
+   read_back_sta: shift at SS, worst setup slack 552.4 ps, worst hold slack 42.3 ps
+   read_back_ports: -from dac_stall, top 14.2 ps, flat 11.9 ps, difference +2.3 ps
+   read_back_ports: -to sym_ready, top 217.9 ps, flat 216.5 ps, difference +1.4 ps
+   read_back_ports: -to dac_data[16], top 316.1 ps, flat 314.3 ps, difference +1.8 ps
+   READ BACK PINS PASS
+   READ BACK PASS
+
+In both grades the read-back's STA equals sign-off's setup and hold at SS in ``func``.
 
 ``make read-back`` after ``make signoff`` wrote the views again, since the hand-off pin order kept
 its source's date; the view rule now dates it (commit 38eb398). The second writing was stopped

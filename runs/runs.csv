@@ -75,3 +75,4 @@ grt_base_1_2,global route (FAx1 trees and fold),24,-22.6,-41.7,10.2,0,,,release_
 eco_base_1_2_old,eco with zero margin (third pass stopped on RSZ-0074),24,-3.9,-5.3,7.6,0,0,,eco.rst
 eco_base_1_2,eco (FAx1 trees and fold),24,10.2,0.0,7.6,0,0,,eco.rst
 pass_base_1_2,sign-off (both modes),24,10.2,0.0,7.5,0,0,12430,release_1_2.rst
+pass_1g2_1_2,sign-off (both modes),24,4.5,0.0,9.1,0,0,13965,release_1_2.rst

@@ -46,7 +46,7 @@ stages after routing from commit 45cef36: run `pass_base_1_2` (eight threads) an
 `pass_1g2_1_2` (six). `signoff run --record` on each final database renewed the record and gave
 
     SIGNOFF PASS field_mapper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-RECORD_1G2_LINE
+    SIGNOFF PASS field_mapper_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 RELEASE_LINES
 
@@ -56,36 +56,36 @@ Figures that pass through the SRAMs rest on their typical-only timing views and 
 
 | Target | Specification | 1.125 GHz, run `pass_base_1_2`, commit 45cef36 | 1.2 GHz, run `pass_1g2_1_2`, commit 45cef36 |
 |---|---|---|---|
-| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps or 833 ps, slack >= 0 | setup +10.2 ps in `func` (release 1.1 +8.2, 1.0 +3.9), TT +148.1, FF +222.0 | T1G2_SETUP |
-| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +28.8, +15.9, +7.5 ps; `shift` +28.8, +15.9, +7.9 ps (shift setup +492.1 ps) | T1G2_HOLD |
+| Compute clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps uncertainty | 889 ps or 833 ps, slack >= 0 | setup +10.2 ps in `func` (release 1.1 +8.2, 1.0 +3.9), TT +148.1, FF +222.0 | setup +4.5 ps in `func` (release 1.1 +4.5), TT +134.6, FF +202.8 |
+| Hold at SS, TT and FF, 10 ps uncertainty | >= 0 | `func` +28.8, +15.9, +7.5 ps; `shift` +28.8, +15.9, +7.9 ps (shift setup +492.1 ps) | `func` +30.3, +18.0, +9.1 ps; `shift` +30.3, +18.0, +7.4 ps (shift setup +552.4 ps) |
 | Worst setup slack from `dac_stall`, routed, SS | >= 0 | +13.3 ps (into an arccos SRAM address, estimate) | +11.9 ps (into an arccos SRAM address, estimate) |
 | Worst setup slack from the tap registers, routed, SS | >= 0 | +52.3 ps | +148.4 ps |
 | Clock insertion delay, every corner | at most 350 ps | 281.2, 222.6 and 192.6 ps at SS, TT and FF | 282.4, 226.8 and 198.2 ps |
 | Clock skew at the register and SRAM clock pins, every corner | at most 80 ps | 47.6, 32.8 and 26.8 ps (77.6, 57.1 and 46.6 ps with the clock gates' own pins) | 44.2, 32.6 and 26.6 ps (75.5, 55.9 and 46.7 ps with the clock gates' own pins) |
 | SLVT share | at most 32% of cells | 18.8% (17,870 of 95,174 cells) | 19.9% (21,393 of 107,701 cells) |
-| Outline | 3:2, long side north, 53% starting utilization, fixed at freeze | 191.16 x 127.44 um die; 53.46% at the floorplan, 59.0% routed | the same die; 60.66% at the floorplan (pending), T1G2_UTIL routed |
+| Outline | 3:2, long side north, 53% starting utilization, fixed at freeze | 191.16 x 127.44 um die; 53.46% at the floorplan, 59.0% routed | the same die; 60.66% at the floorplan (pending), 65.6% routed |
 | Pin sides and order | DAC bus and stall north, symbols south, ring and scan west, clock southwest | as specified, in the order of `flow/field_mapper/pin_order.cfg` | the same |
 | Routing layers | M1 to M7 signals, M8 and M9 power | signals on M2 to M7, no router violation | the same |
-| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) on VDD, 1.51% (10.6 mV) on VSS (estimate) | T1G2_IR |
-| DRC | no class of error beyond a stock block's | no marker outside the rules that stock blocks break too (32,839 stock markers, 52 of the 260 windows) | T1G2_DRC |
+| Static IR drop | at most 3% per rail | 1.63% (11.4 mV) on VDD, 1.51% (10.6 mV) on VSS (estimate) | 1.71% (11.9 mV) on VDD, 1.58% (11.1 mV) on VSS (estimate) |
+| DRC | no class of error beyond a stock block's | no marker outside the rules that stock blocks break too (32,839 stock markers, 52 of the 260 windows) | the same, 33,301 stock markers |
 | LVS | every pin on its net | pass, 0 of 101,418 nets open | pass |
 | Scan | 8 chains on `clk`, 1 on `ring_clk` | 7 x 934, 929 and 88 flops, every chain shifts | the same chains, every chain shifts |
 | Samples a cycle, no stall | 8 | 8.000 (bench workload run) | 8.000 |
 | Random-stall run against the model | no sample lost or repeated | passed on the RTL and on both netlists | passed on the RTL and on both netlists |
 | Size | about 50,000 cells, ceiling 100,000 (162,000 at 1.2 GHz), 1.5 times at synthesis | 83,201 cells at synthesis | 97,142 cells at synthesis |
-| Power at TT on the workload | | 47.6 mW, of which 37.9 mW in the nine SRAMs (estimate) | T1G2_POWER |
-| Coverage | 90% of lines and branches | 100% of 425 lines and 100% of 201 branches | T1G2_COVER |
-| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20; seed 2: 27 of 30 and 20 of 20 | T1G2_MUT |
+| Power at TT on the workload | | 47.6 mW, of which 37.9 mW in the nine SRAMs (estimate) | 49.6 mW at 833 ps, of which 39.7 mW in the nine SRAMs (estimate) |
+| Coverage | 90% of lines and branches | 100% of 425 lines and 100% of 201 branches | 100% of 425 lines and 100% of 201 branches |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 20 of 20; seed 2: 27 of 30 and 20 of 20 | 30 of 30 and 20 of 20; seed 2: 27 of 30 and 20 of 20 |
 
 ### Release 1.2 against release 1.1
 
 | Figure | 1.125 GHz, 1.1 | 1.125 GHz, 1.2 | 1.2 GHz, 1.1 | 1.2 GHz, 1.2 |
 |---|---|---|---|---|
 | Starting utilization | 60.66% | 53.46% | 60.66% | 60.66% (pending) |
-| Routed utilization, with the macros | 65.5% | 59.0% | 65.6% | T1G2_UTIL |
-| Routed cell area | 13,933.8 um2 | 12,429.7 um2 | 13,964.6 um2 | T1G2_AREA |
-| Setup at SS | +8.2 ps | +10.2 ps | +4.5 ps | T1G2_WNS |
-| Power at TT | 47.3 mW | 47.6 mW | 49.6 mW | T1G2_PWR |
+| Routed utilization, with the macros | 65.5% | 59.0% | 65.6% | 65.6% |
+| Routed cell area | 13,933.8 um2 | 12,429.7 um2 | 13,964.6 um2 | 13,964.6 um2 |
+| Setup at SS | +8.2 ps | +10.2 ps | +4.5 ps | +4.5 ps |
+| Power at TT | 47.3 mW | 47.6 mW | 49.6 mW | 49.6 mW |
 | SLVT share | 19.3% | 18.8% | 19.9% | 19.9% |
 
 ## Release 1.1
