@@ -19,8 +19,8 @@ point, in the frozen outline, with its timing kept. The 1.2 GHz grade keeps rele
 stands on the pending list at 60.66% (`check_floorplan.utilization@1g2` in `signoff/pending`), after
 five recorded attempts with the kit's full-adder cell. The area recovery run record says where the
 1,936 um2 of release 1.1 went (the trees built from gates, +1,654.7 um2, and the CORDIC fold,
-+282.5 um2), the slack of each tree and level, and every attempt. The release record
-(`runs/release_1_2.rst`) gives the verdicts, the figures of both grades against release 1.1, and what
++282.5 um2), the slack of each tree and level, and every attempt. The release 1.2
+run record gives the verdicts, the figures of both grades against release 1.1, and what
 was not run.
 
 - The full-adder build of each carry-save tree and level is chosen per grade from one RTL. Each
