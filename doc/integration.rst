@@ -87,10 +87,9 @@ trunk of large buffers, placed by script, and a balanced tree below it. Treat th
 pin as a clock sink whose registers lie one insertion behind it. Balance the gearbox flops fed from
 the same root to the block pin's arrival plus the block's mean insertion, never to the pin itself,
 because the port budgets count from the mean clock arrival at the block's registers. The figures
-in this section come from each grade's release 1.1 pass: the 1.125 GHz grade's from run
-``pass_base_1_1`` (commit 6888aee), the 1.2 GHz grade's from run ``pass_1g2_1_1`` (the same
-commit). The first table gives the routed database with extracted parasitics and without on-chip
-variation, measured at the register and SRAM clock pins (``make routed-checks``).
+in this section come from each grade's release 1.2 pass: the 1.125 GHz grade's from run
+``pass_base_1_2``, the 1.2 GHz grade's from run ``pass_1g2_1_2`` (both commit 45cef36). The first
+table gives the routed database with extracted parasitics and without on-chip variation, measured at the register and SRAM clock pins (``make routed-checks``).
 
 .. list-table::
    :header-rows: 1
@@ -99,13 +98,13 @@ variation, measured at the register and SRAM clock pins (``make routed-checks``)
      - 1.125 GHz: latest, earliest register, skew
      - 1.2 GHz: latest, earliest register, skew
    * - SS
-     - 281.4, 238.4, 42.9 ps
+     - 281.2, 233.6, 47.6 ps
      - 282.4, 238.2, 44.2 ps
    * - TT
-     - 226.1, 194.4, 31.7 ps
+     - 222.6, 189.8, 32.8 ps
      - 226.8, 194.2, 32.6 ps
    * - FF
-     - 196.9, 171.7, 25.2 ps
+     - 192.6, 165.8, 26.8 ps
      - 198.2, 171.6, 26.6 ps
 
 Each Liberty view gives the ``clk`` pin a min and a max clock-tree path: the earliest and the
@@ -119,13 +118,13 @@ the block's on-chip variation (early for min, late for max). The views give, for
      - 1.125 GHz: min, max clock-tree path
      - 1.2 GHz: min, max clock-tree path
    * - SS
-     - 208.1, 287.5 ps
+     - 203.6, 287.4 ps
      - 207.9, 288.7 ps
    * - TT
-     - 170.7, 231.6 ps
+     - 166.4, 228.0 ps
      - 170.5, 232.4 ps
    * - FF
-     - 151.6, 202.2 ps
+     - 147.0, 197.8 ps
      - 151.4, 203.7 ps
 
 The port budgets count from the mean clock arrival over every register (sign-off's figures):
@@ -137,17 +136,17 @@ The port budgets count from the mean clock arrival over every register (sign-off
      - 1.125 GHz
      - 1.2 GHz
    * - SS
-     - 250.5 ps
+     - 250.7 ps
      - 250.1 ps
    * - TT
-     - 203.2 ps
+     - 201.3 ps
      - 202.8 ps
    * - FF
-     - 178.9 ps
+     - 175.5 ps
      - 178.5 ps
 
-The register nearest that mean, whose arrival the read-back uses, sees its clock 229.5 ps (early)
-and 271.5 ps (late) after the pin at SS in the 1.125 GHz grade, and 229.4 and 270.8 ps in the
+The register nearest that mean, whose arrival the read-back uses, sees its clock 230.2 ps (early)
+and 271.1 ps (late) after the pin at SS in the 1.125 GHz grade, and 229.4 and 270.8 ps in the
 1.2 GHz grade. Balance the gearbox flops to the pin's arrival plus the mean, about 250 ps at SS in
 either grade, so that the pin is reached that much before them. A top timed this way from the SS
 view gave the flat slack of each port within 5 ps (estimates for ``dac_stall``, since its path ends
@@ -160,13 +159,13 @@ on an SRAM):
      - 1.125 GHz: flat, top
      - 1.2 GHz: flat, top
    * - ``dac_stall``
-     - +15.2, +17.2 ps
+     - +13.3, +15.4 ps
      - +11.9, +14.2 ps
    * - ``sym_ready``
-     - +245.2, +246.6 ps
+     - +243.2, +244.6 ps
      - +216.5, +217.9 ps
-   * - ``dac_data[16]``, the worst DAC bit
-     - +353.1, +354.8 ps
+   * - the worst DAC bit (``dac_data[82]`` at 1.125 GHz, ``dac_data[16]`` at 1.2 GHz)
+     - +366.4, +367.8 ps
      - +314.3, +316.1 ps
 
 ``make read-back`` checks this agreement, within 5 ps, on every build. The run record "Views read
