@@ -89,7 +89,8 @@ the same root to the block pin's arrival plus the block's mean insertion, never 
 because the port budgets count from the mean clock arrival at the block's registers. The figures
 in this section come from each grade's release 1.2 pass: the 1.125 GHz grade's from run
 ``pass_base_1_2``, the 1.2 GHz grade's from run ``pass_1g2_1_2`` (both commit 45cef36). The first
-table gives the routed database with extracted parasitics and without on-chip variation, measured at the register and SRAM clock pins (``make routed-checks``).
+table gives the routed database with extracted parasitics and without on-chip variation, measured
+at the register and SRAM clock pins (``make routed-checks``).
 
 .. list-table::
    :header-rows: 1
