@@ -147,3 +147,13 @@ running its global routing at eight threads beside it, so the machine was not id
    * - ``make check-floorplan`` on ``4_1_gpl.odb``
      - CHECK FLOORPLAN PASS
      - under 1 min
+
+Release 1.2
+-----------
+
+A clean clone of commit 748377f, with an empty ``HOME``, ran ``.ci/run`` at eight threads to ``ci:
+PASS`` in 968 s (16 min 8 s), beside the 1.2 GHz grade's ``signoff run --release`` at seven jobs.
+Synthesis of the 1.125 GHz grade's ``FAx1`` build took 410 s (release 1.1's gate-built trees: 356
+to 463 s of ABC alone). ``make test`` now also runs the unit benches of the tree units in the
+1.2 GHz build. The run is within the 20-minute aim on this commit; the earlier clean-clone runs of
+release 1.1 took 20 to 25 minutes.

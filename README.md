@@ -157,6 +157,8 @@ Closed in release 1.2:
   passes after the first; its second `func` pass is now exercised (-1.1 ps to +10.2 ps with 23 VT
   swaps, timing ECO record).
 - `make read-back` after `make signoff` no longer writes the views again.
+- CI on a clean clone at eight threads passed in 16 min 8 s, within its 20-minute aim (CI record;
+  release 1.1's runs took 20 to 25 minutes).
 - The seed 2 mutant draw on the new RTL: 27 of 30 and 20 of 20 in both grades, with the survivors
   of release 1.1's draw.
 
@@ -192,7 +194,6 @@ Open:
   move a code only at a rounding boundary. The gain product unit bench catches them, but
   sign-off's mutation run does not read it. The third survivor, the history clock gate's reset
   term, is covered by `make formal`.
-- CI takes 20 to 25 minutes against its 20-minute aim (CI record). Synthesis is about half of it.
 - That the P1 clock gates open only with the history's valid bit was read from the RTL and not
   proved. Which registers read the history is checked (`make formal`).
 - The ECO's reroute of nets that the router reports broken has not been exercised.
