@@ -71,7 +71,36 @@ Its ``design``, ``equiv``, ``rtl`` and ``coverage`` checks read the 1.2 GHz desi
 ``signoff run --release`` from a clean clone of commit 3bf4a91, whose build folder held the final
 databases, compared each run with the record and applied the release bars:
 
-VERDICT_RELEASE
+The 1.125 GHz grade (``--release``, seven jobs):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 860 s
+   PASS  power        4 of 4 items passed, 1925 s
+   PASS  ir           2 of 2 items passed, 2409 s
+   PASS  drc          3 of 3 items passed, 2435 s
+   PASS  mutants      2 of 2 items passed, 2587 s
+   PASS  gatesim      24 of 24 items passed, 2642 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The 1.2 GHz grade (``--release``, seven jobs, beside the end of the first run and CI):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        36 of 36 items passed, 952 s
+   PASS  power        4 of 4 items passed, 1120 s
+   PASS  ir           2 of 2 items passed, 1667 s
+   PASS  drc          3 of 3 items passed, 2358 s
+   PASS  mutants      2 of 2 items passed, 2529 s
+   PASS  gatesim      24 of 24 items passed, 2535 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS field_mapper_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The commits after 3bf4a91 change the README, the run records, the run table and the integration
+notes only.
 
 The project's own checks passed in both passes: ``ROUTED CHECKS PASS`` (the 1.125 GHz grade's
 starting utilization passes; the 1.2 GHz grade's is reported open from the pending list), ``SCAN

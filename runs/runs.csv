@@ -76,3 +76,5 @@ eco_base_1_2_old,eco with zero margin (third pass stopped on RSZ-0074),24,-3.9,-
 eco_base_1_2,eco (FAx1 trees and fold),24,10.2,0.0,7.6,0,0,,eco.rst
 pass_base_1_2,sign-off (both modes),24,10.2,0.0,7.5,0,0,12430,release_1_2.rst
 pass_1g2_1_2,sign-off (both modes),24,4.5,0.0,9.1,0,0,13965,release_1_2.rst
+release_1_2_base,sign-off --release,24,10.2,0.0,7.5,0,0,12430,release_1_2.rst
+release_1_2_1g2,sign-off --release,24,4.5,0.0,9.1,0,0,13965,release_1_2.rst

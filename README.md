@@ -48,7 +48,11 @@ stages after routing from commit 45cef36: run `pass_base_1_2` (eight threads) an
     SIGNOFF PASS field_mapper: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS field_mapper_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-RELEASE_LINES
+`signoff run --release` on both final databases, from a clean clone of commit 3bf4a91 (the later
+commits change only documents and records), compared each run with the record and gave
+
+    SIGNOFF PASS field_mapper: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS field_mapper_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Figures that pass through the SRAMs rest on their typical-only timing views and are estimates.
 
