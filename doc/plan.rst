@@ -152,10 +152,12 @@ as fine as 2^-8 turn. Phase and angle errors are held to about 1/16 of that. Twe
 a residual angle of atan(2^-11) / (2 pi), which is 2^-13.6 turn. The 14-bit phase and the
 rounded table add at most six units of 2^-14 turn, so the phase of every vector with |y| of 512 or
 more is within 2^-11.1 turn. Smaller vectors lose precision to the floored shifts (the phase of
-(-1, 0) comes out as 7744), but their field error stays below half a step of y. The magnitude
-error of the residual angle is below 2^-22 and does not count, and the floored shifts put R within
-16 of its exact value. Fewer iterations would exceed 1/16 of the finest code, and more would add
-stages without a visible gain.
+(-1, 0) comes out as 7744). Their field error, the distance from y to the field that R and P
+stand for, stays below 1.5 steps of y: 1.40 steps at (0, -1) with R included, and 1.17 steps from
+the phase alone at (263, 166), whose phase comes out as 1478 against the exact 1468.2. The
+magnitude error of the residual angle is below 2^-22 and does not count, and the floored shifts put
+R within 16 of its exact value. Fewer iterations would exceed 1/16 of the finest code, and more
+would add stages without a visible gain.
 
 Normalization
 ~~~~~~~~~~~~~
