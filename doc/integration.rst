@@ -180,9 +180,9 @@ gives it to the DAC bus. This was read from the views and OpenROAD's source, and
 Before your tree is built, note that OpenSTA places the block's registers on an ideal clock's
 edge. It takes the view's min clock-tree path off every capture in the block and the max path off
 every launch, so the insertion is counted not at all. With the budgets against an ideal clock, the
-release database's SS view read 58.6 ps optimistic on ``dac_stall`` and 23.6 ps on ``sym_ready``
-and ``dac_data[80]``.
-With a propagated clock the insertion is counted once, inside the view's arcs.
+release 1.0 database's SS view read 58.6 ps optimistic on ``dac_stall`` and 23.6 ps on
+``sym_ready`` and ``dac_data[80]``. With a propagated clock the insertion is counted once, inside
+the view's arcs.
 
 ``ring_clk`` is asynchronous to ``clk``. Only the ring node and the ring side of the crossing use
 it.
@@ -276,8 +276,21 @@ run both clocks at 10 ns. Nine chains shift at once:
 has only an inverted output, so a chain inverts its data an odd or even number of times, and the
 scan shift simulation (``make scan-shift``) prints each chain's length and parity. The chains
 insert no lockup latch, so the level above must not join two of them on different clocks. Shift
-timing is signed off at 100 MHz in the ``shift`` mode: +623.7 ps of setup slack and +27.4 ps of
-hold slack at SS, and +10.3 ps of hold slack at FF.
+timing is signed off at 100 MHz in the ``shift`` mode. Release 1.2's passes (runs ``pass_base_1_2``
+and ``pass_1g2_1_2``) give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup slack at SS
+     - Hold slack at SS, TT, FF
+   * - 1.125 GHz
+     - +492.1 ps
+     - +28.8, +15.9, +7.9 ps
+   * - 1.2 GHz
+     - +552.4 ps
+     - +30.3, +18.0, +7.4 ps
 
 Power and layers
 ----------------
@@ -289,16 +302,33 @@ beyond its outline, since its pins lie on the die edge and its cells and SRAMs k
 it.
 
 The specification limits the static IR drop to 3% of each rail, taking each ``fakeram7_64x28`` at
-1.0 mW and the ``fakeram7_256x32`` at 1.5 mW. Fed on all its M9 straps, the block's own drop is
-1.63% on VDD and 1.51% on VSS (an estimate, since the SRAMs' power comes from their typical
-views). The drop of the level above adds to it, so the chip's grid and bumps must stay within
-1.37% on VDD and 1.49% on VSS up to the block's straps. The block draws 47.3 mW at TT on
-the sustained workload, of which 37.9 mW in the nine SRAMs.
+1.0 mW and the ``fakeram7_256x32`` at 1.5 mW. The drop of the level above adds to the block's own,
+so the chip's grid and bumps must stay within what the block leaves of the 3% up to the block's
+straps. Release 1.2's passes (runs ``pass_base_1_2`` and ``pass_1g2_1_2``) give, with the block fed
+on all its M9 straps and drawing its power at TT on the sustained workload (estimates, since the
+SRAMs' power comes from their typical views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Block's own drop, VDD and VSS
+     - Left to the level above, VDD and VSS
+     - Power, of it in the nine SRAMs
+   * - 1.125 GHz
+     - 1.63%, 1.51%
+     - 1.37%, 1.49%
+     - 47.6 mW, 37.9 mW
+   * - 1.2 GHz
+     - 1.71%, 1.58%
+     - 1.29%, 1.42%
+     - 49.6 mW, 39.7 mW
 
 SRAM views
 ----------
 
 The kit's ``fakeram7_256x32`` and ``fakeram7_64x28`` have a typical timing view only. Every path
-into or out of them, the worst setup path into their pins (+19.9 ps at SS) included, and
-their power are estimates until views at SS and FF exist. Replace the macros with the chip's own
-memories before tape-out and repeat the sign-off of this block.
+into or out of them and their power are estimates until views at SS and FF exist. That includes the
+``dac_stall`` path into an arccos SRAM address, +13.3 ps at SS in the 1.125 GHz grade and +11.9 ps
+in the 1.2 GHz grade (release 1.2's passes). Replace the macros with the chip's own memories
+before tape-out and repeat the sign-off of this block.
