@@ -226,9 +226,12 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ``ring_clk`` domain. Both are active low
-and asynchronous at the pins, and each passes through a three-stage synchronizer, so the block
-enters reset three or four clock edges after a pin falls and leaves it three or four edges after
-the pin rises. Keep both clocks running during a reset.
+and asynchronous at the pins, and each passes through a three-stage synchronizer. Counting rising
+edges of the domain's clock from the pin's change, ``sym_ready``, ``dac_valid`` and
+``ring_out_valid`` are low from the third edge after the pin falls, and every other register with a
+reset value is cleared at the fourth. After the pin rises the domain runs normally from the fourth
+edge, and those three port registers can rise from the fifth. Each edge comes one later when the
+pin changes close to an edge. Keep both clocks running during a reset.
 
 .. list-table::
    :header-rows: 1

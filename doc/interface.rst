@@ -172,8 +172,11 @@ and the rest unchanged, whatever the frame's length. A byte on ``ring_in_data`` 
 The node that receives hop count zero keeps the frame and sends nothing while it holds it. If the
 frame has exactly nine bytes, the node performs the access in the ``clk`` domain and then sends the
 frame on with hop count 255, the read data in bytes 4 to 7 and the status in byte 8, as nine
-consecutive valid bytes. A served frame therefore never reaches another node with hop count zero. A
-kept frame of any other length is discarded, with no access and nothing sent.
+consecutive valid bytes. A served frame therefore never reaches another node with hop count zero.
+When ``ring_in_valid`` is first low in cycle t at the end of a kept nine-byte frame, the first
+returned byte is on ``ring_out_data`` by cycle t + 6, or by t + 7 when the ``clk`` domain enters
+reset during the access and the reset's synchronizer resolves late. A kept frame of any other length
+is discarded, with no access and nothing sent.
 
 A node starts a frame only with a byte whose previous cycle had ``ring_in_valid`` low, as seen by the
 node out of reset. Bytes that arrive while the node holds a frame, from its first byte until the last
@@ -203,7 +206,8 @@ Status codes
      - a memory access, or a write other than ``CONTROL``, outside standby with the pipeline drained
    * - 0x04
      - reset
-     - the ``clk`` domain was in reset, and the access may or may not have been performed
+     - the ``clk`` domain was in reset, or had left it less than three ``ring_clk`` periods before
+       the frame's end reached the node, and the access may or may not have been performed
 
 When a frame is both rejected and busy (an out-of-range ``TAP_SET`` written in run, for example), it
 returns rejected. A frame with a status other than ok returns its data bytes as it received them. A
@@ -283,14 +287,15 @@ stage are empty, the output register included.
 Run and standby
 ~~~~~~~~~~~~~~~
 
-Writing ``run`` = 1 in standby starts a run. The block waits until the pipeline is drained, loads the
-tap set named by ``TAP_SET``, clears the symbol history, the previous phase and the turn count, and
-then raises ``sym_ready``. From the edge at which the load starts, ``sym_ready`` rises T + 4 edges
-later, and ``STATUS`` shows the load in progress. In the one cycle in which the history is cleared,
-``STATUS`` reads 0x4. Writing ``run`` = 0 during a load lets the load finish, and the block then
-returns to standby. Writing ``run`` = 0 stops the link. ``sym_ready`` falls, every beat already
-accepted is emitted, and ``STATUS`` bit 2 rises when the last one has left. Writing the value that
-``run`` already has changes nothing.
+Writing ``run`` = 1 in standby starts a run. The block waits until the pipeline is drained, loads
+the tap set named by ``TAP_SET``, clears the symbol history, the previous phase and the turn count,
+and then raises ``sym_ready``. From the edge at which the load starts, ``sym_ready`` rises T + 4
+edges later, and ``STATUS`` shows the load in progress. In the one cycle in which the history is
+cleared, ``STATUS`` reads 0x4. Writing ``run`` = 0 during a load lets the load finish, and the block
+then returns to standby. Writing ``run`` = 0 while the block waits for the pipeline to drain cancels
+the load, and the block is in standby again. In a run, writing ``run`` = 0 stops the link.
+``sym_ready`` falls, every beat already accepted is emitted, and ``STATUS`` bit 2 rises when the
+last one has left. Writing the value that ``run`` already has changes nothing.
 
 The pipeline is drained in a cycle when it was empty in the cycle before and no beat transferred in
 that cycle. The standby checks below and the start of a load wait for a drained pipeline, so they

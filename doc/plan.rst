@@ -442,12 +442,13 @@ Flip-flops reset synchronously, because the kit has no scan flip-flop with an as
 The synchronized reset also opens every pipeline clock gate, so a reset clears the pipeline even
 while the gearbox holds ``dac_stall`` high.
 
-A reset pin is sampled by the first synchronizer stage, so the domain is in reset from the third
-edge of its clock after the pin falls, or the fourth when the fall is close to an edge, and leaves
-reset three or four edges after the pin rises. The registers that offer or accept a transfer at a
-port (``sym_ready``, ``dac_valid`` and ``ring_out_valid``) are low from one cycle before their
-domain enters reset until one cycle after it leaves reset. A port therefore never accepts or offers
-a transfer while the logic behind it is in reset.
+A reset pin is sampled by the first synchronizer stage. The edges here are rising edges of the
+domain's clock counted from the pin's change, and each comes one edge later when the change is
+close to an edge. After the pin falls, the registers that offer or accept a transfer at a port
+(``sym_ready``, ``dac_valid`` and ``ring_out_valid``) are low from the third edge, and every other
+register with a reset value is cleared at the fourth. After the pin rises, the domain runs normally
+from the fourth edge, and the port registers can rise from the fifth. A port therefore never
+accepts or offers a transfer while the logic behind it is in reset.
 
 .. list-table::
    :header-rows: 1
