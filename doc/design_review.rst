@@ -287,9 +287,9 @@ cases below. Neither changes a result, a latency or a port cycle.
      - The fold and rotation 0 as one sum: I or Q at -2048, Q at 0 with I negative, and Q at -2048
        with I negative, where the folded Q is zero or positive and rotation 0 must count it as not
        negative.
-     - X = 4 (|I| + |Q|) is at most 16,384 and fits 15 bits, Y after rotation 0 lies between
-       -8,192 and 8,188 and fits 14 bits, and the decision bit follows the folded Q's sign in
-       every case.
+     - X = 4 (``|I|`` + ``|Q|``) is at most 16,384 and fits 15 bits, Y after rotation 0 lies
+       between -8,192 and 8,188 and fits 14 bits, and the decision bit follows the folded Q's sign
+       in every case.
      - CORDIC unit bench over all 16,777,216 input pairs
    * - G3
      - low

@@ -150,8 +150,8 @@ the quarter turn (4096) that is left after the fold.
 Widths and iteration count. The gain register allows up to 256 codes a turn, so one DAC code can be
 as fine as 2^-8 turn. Phase and angle errors are held to about 1/16 of that. Twelve iterations leave
 a residual angle of atan(2^-11) / (2 pi), which is 2^-13.6 turn. The 14-bit phase and the
-rounded table add at most six units of 2^-14 turn, so the phase of every vector with |y| of 512 or
-more is within 2^-11.1 turn. Smaller vectors lose precision to the floored shifts (the phase of
+rounded table add at most six units of 2^-14 turn, so the phase of every vector with ``|y|`` of 512
+or more is within 2^-11.1 turn. Smaller vectors lose precision to the floored shifts (the phase of
 (-1, 0) comes out as 7744). Their field error, the distance from y to the field that R and P
 stand for, stays below 1.5 steps of y: 1.40 steps at (0, -1) with R included, and 1.17 steps from
 the phase alone at (263, 166), whose phase comes out as 1478 against the exact 1468.2. The
@@ -163,7 +163,7 @@ Normalization
 ~~~~~~~~~~~~~
 
 The normalized magnitude R corrects the CORDIC gain and removes the guard bits, so that R = 16384
-stands for |y| = 2048, the FIR's full scale:
+stands for ``|y|`` = 2048, the FIR's full scale:
 
     R = min(16383, floor(M x 4975 / 4096))
 
